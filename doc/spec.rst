@@ -1,0 +1,310 @@
+.. ==========================================================================
+.. spec.rst
+.. Girasol-DET design specification
+.. ==========================================================================
+
+===============================
+Girasol-DET Design Specification
+===============================
+
+Girasol-DET is a three-reader neural soft detector for a TDMR read channel. In every cycle of ``clk``
+with ``smp_valid`` high it takes two 6-bit signed samples from each of three readers on adjacent
+tracks, aligns the readers down-track, runs a three-layer integer network and emits two 6-bit signed
+LLRs, whose signs are the hard decisions. It runs at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C with 5% OCV,
+and sustains two LLRs per cycle (2.25 Gb/s). The block is placed flat as the level ``girasol_det`` and
+holds six SRAM macros. The ports, registers and zone record are given in the Girasol-DET Interface
+Specification.
+
+1. Data flow
+============
+
+Each reader's samples pass through its own alignment unit, which delays them by the reader's offset.
+The aligned samples x_r[n], r = 0 to 2, feed a per-reader convolution layer. Its six outputs are fanned
+out to the fusion layer, whose F hidden channels feed the output layer, which gives one LLR per
+position n. F is ``FUSION_WIDTH`` in the package ``girasol_det_pkg``, within 3 to 5.
+
+Parameters come from the zone record, read from three zone memories into a shadow register on a
+``zone_load`` and copied into the active registers of each layer by a swap token that follows the first
+pair of a sector down the pipeline.
+
+2. Arithmetic
+=============
+
+Weights are 8-bit and biases 16-bit two's complement, and shifts are 5-bit unsigned (0 to 31). Every sum
+is exact. The three layers compute the following.
+
+=========  =========================================================================  ==============
+Layer      Output at position n                                                       Range
+=========  =========================================================================  ==============
+1          a1[r][c][n] = Q8( sum over k = 0..2 of w1[r][c][k] x_r[n-k] + b1[r][c], s1 )  0 to 127
+2          h[j][n] = Q8( sum over r, c of w2[j][r][c] a1[r][c][n] + b2[j], s2 )        0 to 127
+3          llr[n] = Q6( sum over j, k = 0..1 of w3[j][k] h[j][n-k] + b3, s3 )          -32 to 31
+=========  =========================================================================  ==============
+
+Here c = 0 to 1 and j = 0 to F-1. Taps look back only. A tap before the first position after the main
+reset reads zero.
+
+Q8(v, s) and Q6(v, s) first divide v by 2^s and round to the nearest integer, with ties away from zero.
+Q8 then applies ReLU and saturates to 0..127. Q6 applies no ReLU and saturates to -32..31. With s = 0 the
+value passes unrounded. For s > 0 the rounded value is (v + 2^(s-1)) >> s when v >= 0 and
+-((-v + 2^(s-1)) >> s) when v < 0, with >> an arithmetic shift.
+
+The exact sums need the widths in the table below, which the datapath uses.
+
+=====================  ===============  ======================
+Quantity               Layer 1          Layer 2     Layer 3
+=====================  ===============  ======================
+product                14 bits          15 bits     15 bits
+sum with bias          17 bits          18 bits     19 bits (F = 5)
+=====================  ===============  ======================
+
+2.1 Parameters by position
+--------------------------
+
+Each layer's output at position n is computed with the parameters of the sector that contains n. A tap
+reads an earlier output as it was computed. The first LLR of a sector, llr[n0], therefore combines the
+new output-layer parameters with h[j][n0-1], which was formed with the previous zone.
+
+3. Pipeline and latency
+=======================
+
+The pipeline has thirteen register stages on the path of the latest reader, given in the table below.
+Every stage register moves in every cycle and carries a valid bit. Tap history registers advance only on
+valid pairs, so a gap changes no result.
+
+=====  =====================================================  ==============================
+Stage  Work feeding the stage register                        Parameters used
+=====  =====================================================  ==============================
+0      sample and strobe port registers
+1      bypass or delay-line select, tap history
+2      layer 1 multiply                                       w1
+3      layer 1 sum with bias                                  b1
+4      layer 1 requantize                                     s1
+5      transport of a1 to the fusion array
+6      fusion multiply                                        w2
+7      fusion sum with bias                                   b2
+8      fusion requantize                                      s2
+9      output multiply                                        w3
+10     output sum with bias                                   b3
+11     output requantize                                      s3
+12     LLR port registers
+=====  =====================================================  ==============================
+
+A pair sampled at edge k reaches the stage 12 register at edge k+12 and is sampled at the output at edge
+k+13, so the latency is 13 cycles against the limit of 14. The spare cycle is kept for a transport stage
+that the floorplan may need. Products may be held in carry-save form within a stage. No stage is a
+multicycle path.
+
+4. Reader alignment
+===================
+
+4.1 Offsets and delays
+----------------------
+
+Each reader has a staged offset register of 0 to 1,024 samples. A commit arms the three staged offsets
+as one set, normalized by subtracting the smallest, and the next ``sector_start`` applies that set as the
+readers' delays d_r. The reader with delay 0 is the latest and bypasses its line buffer, so the latency
+of section 3 holds for any offsets that are written. Offsets (10, 47, 610) and (0, 37, 600) give the same
+delays.
+
+The aligned sample of reader r at position n is given by the rules below, in order.
+
+1. x_r[n] = 0 while n < d_r, where n counts valid samples since the main reset ended.
+2. x_r[n] = 0 for the first 16 samples of a sector at whose start reader r's delay changed.
+3. Otherwise x_r[n] = raw_r[n - d_r], the sample that reader r delivered d_r samples earlier.
+
+A delay that does not change delivers no zeros, so a commit of the same offsets has no effect. The
+catch-up window of 16 samples (8 valid pairs) covers the line buffer reads that were issued with the
+old delay.
+
+4.2 Line buffer
+---------------
+
+Each reader's line buffer is one fakeram7_256x32. A word holds four samples (24 of its 32 bits), which
+are two valid pairs. The single port alternates by valid pair: the pair with even count issues a read,
+and the pair with odd count writes the word of the last two pairs. With w the word index, word w is
+written at valid pair 2w+1, read at the latest at pair 2w+510 for a delay of 1,024 samples, and
+overwritten at pair 2w+513, so 256 words hold 1,024 samples. The port is used only on valid pairs, so
+gaps need no care. Delays shorter than the buffer's round trip are served by a short register tail that
+holds the latest samples, so every delay from 0 to 1,024 is exact.
+
+5. Zone switch
+==============
+
+5.1 Zone record
+---------------
+
+A zone is a 768-bit record, one 256-bit word at the same address in each of the three zone memories,
+read in one cycle. Macro 0 holds layer 1, macro 1 the fusion weights (and the fusion biases for F up to
+4), and macro 2 the output layer, the three shifts, and the fusion biases at F = 5. The field layout is
+in the Girasol-DET Interface Specification, section 4.4. The record needs 240, 48F + 16F and 16F + 31 bits
+in the three macros, which fits 256 bits at F = 3 and 4 and, with the fusion biases moved, at F = 5.
+
+5.2 Copy points
+---------------
+
+A ``sector_start`` that launches a swap token at edge s sends the token down the pipeline beside its
+pair. The token copies each parameter group from the shadow at the edge at which the pair enters the
+register ahead of the stage that uses the group, given in the table below. No cycle is lost, and no
+sample meets the parameters of two zones.
+
+=========  ===========  =====  ===========  =====  ===========  =====
+Group      Layer 1      Edge   Fusion       Edge   Output       Edge
+=========  ===========  =====  ===========  =====  ===========  =====
+weights    w1           s+1    w2           s+5    w3           s+8
+biases     b1           s+2    b2           s+6    b3           s+9
+shifts     s1           s+3    s2           s+7    s3           s+10
+=========  ===========  =====  ===========  =====  ===========  =====
+
+The shadow is not written between edge s and the last copy at edge s+10.
+
+5.3 Load and swap arbitration
+-----------------------------
+
+Loads and swaps are arbitrated at stage 0 with a loaded flag. A load clears the flag when it issues its
+read and sets it when it writes the shadow one cycle later. A ``sector_start`` launches a token only
+while the flag is set and no load is kept or in flight. A ``zone_load`` that arrives with a launching
+``sector_start``, or while a token has not made its last copy, is kept and issues after that copy. The
+cycle-level rules and the outcome for a ``zone_load`` from 2 cycles before a ``sector_start`` to 12
+cycles after it are in the Girasol-DET Interface Specification, section 3.1. The load time is 2 cycles.
+
+After the main reset the active parameters are zero, so every LLR is zero until the first swap.
+
+5.4 Zone memory port
+--------------------
+
+The zone memories share one address and control bus and are used by three requests: a load read (one
+cycle), an APB read (one cycle), and an APB write, which is an atomic read and write pair because the
+macro has no bit mask. The APB request takes the port before a waiting load, so a load waits for at
+most one pair (2 cycles) and a write waits for at most one load read (1 cycle). APB transfers are at
+least 2 ``pclk`` cycles apart, which is over 20 ``clk`` cycles, so the bounds hold at any rate of
+``zone_load``.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+``clk`` clocks the whole datapath, the line buffers, the zone memories, the registers and the
+``clk`` side of the APB bridge. ``pclk`` clocks only the APB slave side of the bridge. The two are
+asynchronous. The only crossing is the bridge, a four-phase request and acknowledge handshake through
+two-flop synchronizers, with the address, write data and direction held stable in ``pclk`` registers
+while the request is high, and the read data and error held in ``clk`` registers while the acknowledge is
+high.
+
+In ``func`` mode ``clk`` runs at 889 ps and ``pclk`` at 10 ns. In ``shift`` mode both run at 10 ns with
+``scan_en`` and ``test_mode`` high. Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose
+test enable is ``scan_en``. They gate the shadow register, the active parameter registers and the offset
+registers, which change only on a load, a swap or an APB write.
+
+6.2 Bridge timing
+-----------------
+
+The ``clk`` side of a transfer is busy for at most B = 8 ``clk`` cycles from the edge at which its
+request synchronizer shows the request high: 1 cycle to decode, at most 1 waiting for a load read, 2 for
+a read and write pair, 1 to register the result and raise the acknowledge, and 3 to see the request fall
+and lower the acknowledge. The request reaches the ``clk`` side 2 to 3 ``clk`` cycles after it rises,
+and the acknowledge reaches the ``pclk`` side 2 to 3 ``pclk`` cycles after it rises, so a transfer ends
+at most 6 ``pclk`` cycles after its setup phase.
+
+After the main reset the ``clk`` side ignores the request until it has seen it low, so a request left
+high across a reset is never performed by the new state.
+
+6.3 Reset minimum lengths
+-------------------------
+
+Both resets are synchronous in the design, because no ASAP7 scan flip-flop has an asynchronous reset.
+Each pin passes a two-flop synchronizer in its own domain, so it takes effect at the second edge at which
+it is seen low and ends at the second edge at which it is seen high. One cycle of the internal reset
+clears every register of its domain, and the pipeline's valid bits clear the data path.
+
+``rst_n`` must also bring the ``pclk`` side of the bridge to a known state. The ``clk`` side's reset
+state crosses to ``pclk`` through a two-flop synchronizer (2 to 3 ``pclk`` cycles), the slave then ends
+the pending transfer with ``apb_pslverr`` and drops the request (1 ``pclk`` cycle), and the ``clk`` side
+sees the request low (2 to 3 ``clk`` cycles). With 2 ``clk`` cycles for the reset's own synchronizer, the
+minimum low time of ``rst_n`` is 4 ``pclk`` + 4 ``clk`` periods, 43.6 ns in ``func``.
+
+``presetn`` must leave the ``clk`` side idle with its acknowledge low before the slave samples the
+acknowledge again. The reset takes effect within 2 ``pclk`` cycles, and the ``clk`` side needs at most
+B = 8 ``clk`` cycles (7.1 ns) after the request falls. The minimum low time of ``presetn`` is therefore
+4 ``pclk`` periods (40 ns), which leaves at least 2 ``pclk`` periods of internal reset.
+
+6.4 Reset outcomes
+------------------
+
+While ``rst_n`` is in effect, samples and strobes are ignored, ``llr_valid`` is low, and every APB
+transfer ends with ``apb_pslverr`` and no effect on the registers. A zone write that was in flight when
+the reset took effect may already have written the memory. While ``presetn`` is in effect the main
+domain runs on, ``apb_pready`` is low, and a transfer cut off by the reset may or may not take effect.
+Register contents and the zone memories survive ``presetn``.
+
+7. Memories
+===========
+
+Six macros are used, each behind a wrapper, as given in the table below. The kit ships no model of
+fakeram7_64x256, so ``sim/fakeram7_64x256.v`` is the project's own simulation model. Its Liberty view is
+typical only, so the SRAM figures are estimates and the constraints derate these macros by 10%.
+
+===================  =====  ==============  ==================  =====================================
+Macro                Count  Size (um)       Wrapper             Use
+===================  =====  ==============  ==================  =====================================
+fakeram7_256x32      3      8.36 x 42.0     ``linebuf_ram``     line buffer, one per reader
+fakeram7_64x256      3      33.25 x 46.8    ``zone_ram``        zone memory, one word per zone each
+===================  =====  ==============  ==================  =====================================
+
+8. Timing constraints
+=====================
+
+The constraints are written per mode in ``constraints/``, in ps and fF. The port budgets count from
+the mean clock arrival at the registers. The targets are given in the table below.
+
+===================  ==================================================================
+Item                 Target
+===================  ==================================================================
+``clk``              889 ps in ``func``, 10 ns in ``shift``; uncertainty 27 ps setup, 8 ps hold
+``pclk``             10 ns, asynchronous to ``clk``
+Sample inputs        400 ps input delay
+Strobes              445 ps input delay
+LLR outputs          355 ps output delay
+APB                  5 ns input and output delay against ``pclk``
+Corners              SS 0.63 V 100 C for setup and hold, FF for hold, 5% OCV
+===================  ==================================================================
+
+The bridge's crossings are bounded by a maximum delay of one ``clk`` period, 889 ps, with hold checks
+removed, because the receiving synchronizer waits at least two ``clk`` cycles before the held data is
+used. The reset pins are bounded likewise into their synchronizers.
+
+9. Floorplan and power grid
+===========================
+
+The outline is a 2:1 rectangle at 53% starting utilization of the synthesized area, macros included. It
+is fixed at RTL freeze from the measured area. With about 6,000 um2 of cells and 5,720 um2 of macros, the
+plan's first estimate is a core of about 210 x 105 um.
+
+Data enters and leaves at the south edge, so the datapath occupies the southern band and flows from west
+to east: each reader's port registers, tap history and layer 1 sit above its own pins in the west half,
+the fusion array lies east of the readers, and the output layer sits above the LLR pins. The six macros
+lie on the north edge, flush with the core, in R0 or MY so that their pins (all on one side, on M4) face
+a routing channel of at least 12 um. The line buffers lie in the north-west above their readers, and the
+zone memories north-centre and north-east above the layers that they feed. The macros and their channels
+take 3 x 8.36 + 3 x 33.25 + 6 x 12 = 197 um of the north edge.
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails and straps on every layer from M5 up,
+alternating in direction (M5, M7 and M9 vertical, M6 and M8 horizontal), so each strap layer crosses the
+one below. M7 straps are narrow and sparse, because M7 also carries signals. M8 and M9 carry the mesh,
+whose M9 straps are the block's supply pins. The macros' M4 supply pins are strapped on M5.
+
+The static drop must stay under 3% of 0.63 V, 18.9 mV, on each rail. Each line buffer draws 4 mW, or
+6.35 mA, and each zone memory 1 mW, or 1.59 mA, both estimates.
+
+10. Verification
+================
+
+The Python reference model in ``model/`` is bit-exact to sections 2 to 5 and to the interface's load and
+swap rules. It writes the testbench's vectors into ``tests/cases/``. The self-checking testbench compares
+every LLR with the model. Its sustained workload streams several sectors with zone switches and prints
+``FIGURE llrs_per_cycle`` and ``FIGURE latency_cycles``. Throughput counts the LLRs from the first to the
+last ``llr_valid``, inclusive, over the cycles of that window, and the run fails if ``llr_valid`` drops
+inside it. Latency is the number of ``clk`` cycles from the edge at which the latest reader's sample is
+sampled at its port to the edge at which its LLR is sampled at the output.
