@@ -110,15 +110,16 @@ cannot issue at once is kept, and a later request replaces a kept one that has n
 The rules below decide which zone a ``sector_start`` swaps in. Edges are those of ``clk``; a strobe
 "at edge k" is sampled by the port register at edge k.
 
-1. A load issues at the edge after it is requested (or kept) unless that cycle holds a launching
-   ``sector_start``, a swap token that has not made its last copy, or an APB access of the zone
-   memories. It then issues at the first edge after the obstacle clears.
+1. A load requested at edge z issues at edge z+1 unless the cycle between edges z and z+1 holds a
+   launching ``sector_start``, a swap token that has not made its last copy, or an APB access of the
+   zone memories. It is then kept, and issues at the edge that ends the first cycle free of these.
 2. Issuing clears the loaded flag. The shadow and the flag are written one edge later. A load that
    issues at edge i therefore completes at edge i+1, and a load at edge z with nothing in the way
    completes at edge z+2.
-3. A ``sector_start`` at edge s launches a swap token when the loaded flag is set and no load is kept
-   or in flight after edge s. Otherwise it swaps nothing. The flag stays set after a swap, so a later
-   ``sector_start`` swaps in the same zone again, which changes nothing.
+3. A ``sector_start`` at edge s launches a swap token when, just after edge s, the loaded flag is set
+   and no load requested before edge s is kept or in flight. A ``zone_load`` sampled at the same edge
+   s does not stop the launch. Otherwise the ``sector_start`` swaps nothing. The flag stays set after
+   a swap, so a later ``sector_start`` swaps in the same zone again, which changes nothing.
 4. A token launched at edge s makes its last copy from the shadow at edge s+10. A kept load issues at
    edge s+11 at the earliest and completes at edge s+12.
 

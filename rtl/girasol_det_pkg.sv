@@ -41,7 +41,7 @@ package girasol_det_pkg;
   localparam int S2_LSB        = 101;
   localparam int S3_LSB        = 106;
 
-  // Pipeline stages of the copy points, counted from the launch cycle
+  // Token position of the last copy enable (shift s3, taken at edge s+10)
   localparam int LAST_COPY     = 9;
 
 endpackage

@@ -1,0 +1,51 @@
+{
+  "top": "girasol_det",
+  "files": [
+    "rtl/girasol_det_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/requant.sv",
+    "rtl/linebuf_ram.sv",
+    "rtl/reader_align.sv",
+    "rtl/conv_layer.sv",
+    "rtl/fusion_layer.sv",
+    "rtl/output_layer.sv",
+    "rtl/zone_ram.sv",
+    "rtl/zone_ctrl.sv",
+    "rtl/reg_file.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/girasol_det.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "girasol_det_tb",
+    "files": ["tb/girasol_det_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=offsets",
+      "+test=zone_sweep",
+      "+test=apb",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/girasol_model.py",
+  "macros": ["fakeram7_256x32", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_llrs_per_cycle", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,64 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their coverage
+.. ==========================================================================
+
+=========================
+Girasol-DET Design Review
+=========================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in
+it. Each finding gives a failing case, and the plan was fixed where the finding held. A second review
+of the plan raised two further cases. The table below gives each finding, its severity, the fix or the
+reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``).
+
+1. Findings
+===========
+
+The findings of both reviews are listed below.
+
+====  ========  ==========================================  ==========================================  ==========================
+Ref   Severity  Failing case                                Fix, or reason for none                     Covered by
+====  ========  ==========================================  ==========================================  ==========================
+R1    high      A layer's whole parameter set copied on     Each group is copied when the first pair    ``workload``,
+                one edge gives four or five LLRs around a   of the sector enters the stage that uses    ``zone_sweep`` (zones
+                switch the wrong bias or shift.             it (spec 5.2).                              differing only in b1, s2
+                                                                                                        or b3)
+R2    high      A ``zone_load`` with the launching          Loaded flag, kept loads, and loads held     ``zone_sweep`` (load at
+                ``sector_start`` lands in the shadow        back until the token's last copy            every offset from -2 to
+                between the layer copies, so one sector     (interface 3.1).                            +12)
+                mixes two zones.
+R3    medium    Offsets taken one by one let the latest     Offsets are normalized by subtracting the   ``offsets``
+                reader pass through its buffer; latency     smallest, so the latest reader bypasses
+                reaches 525 cycles at (1,024, 1,024,        (spec 4.1).
+                1,024).
+R4    medium    A model that runs the new zone over the     The rule is per layer and position; a tap   ``zone_sweep``
+                whole sector expects 31 where the RTL       reads an earlier output as it was computed  (llr[n0] = 0,
+                correctly gives 0 at the first LLR.         (spec 2.1).                                 llr[n0+1] = 31)
+R5    medium    A load splits an APB read-merge-write;      The write is an atomic pair, the APB        ``apb``, ``reset_apb``
+                a held ``zone_load`` stalls
+                ``apb_pready`` without bound;               request takes the port first, and the
+                ``presetn`` during a stall returns the      busy time is bounded (spec 5.4, 6.2, 6.3).
+                old response.
+R6    medium    ``cells = 104000`` allows three times the   Not adopted. Cell counts are estimates and  first synthesis record in
+                planned 52,000 cells.                       the fusion width sets the size after        ``runs/``
+                                                            trial synthesis.
+R7    medium    Without a power mode, IR drop could use     The locked limits set ``mode = "func"``.    sign-off power and ir
+                the 100 MHz shift activity.                                                             checks
+R8    low       M6 and M8 both horizontal, so the line      Straps alternate direction on every layer   ``check_power_grid`` in
+                buffers hang on thin M5 straps.             from M5 to M9 (spec 9).                     the pdn stage; sign-off
+                                                                                                        grid and ir
+R9    low       ``llr_valid`` between the sample and LLR    The 48 bus pins stay contiguous; the valid  floorplan check, shown
+                pins shifts every LLR pin by one.           pins sit at the ends (interface 1.1).       failing on a swapped pair
+R10   low       Counting throughput from the first sample   The window runs from the first to the last  ``workload`` (2.000),
+                gives 1.9935 on a correct design.           ``llr_valid``; a drop inside it fails.      ``gaps`` (below 2.0)
+S1    high      A ``sector_start`` between single offset    Staged offsets and a commit that arms the   ``apb`` (mixed commit
+                writes applies a mixed set of offsets and   whole set; the next ``sector_start``        case)
+                decodes a sector misaligned.                applies it (interface 4.2).
+S2    medium    A zone write in flight when ``rst_n``       Stated: such a write may have taken         ``reset_main`` (``rst_n``
+                takes effect can change the memory but      effect, and software rewrites the word      in each cycle of a zone
+                end with ``apb_pslverr``.                   (interface 5).                              write)
+====  ========  ==========================================  ==========================================  ==========================
+
+S1 and S2 are the cases of the second review.
