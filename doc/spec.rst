@@ -110,12 +110,13 @@ delays.
 The aligned sample of reader r at position n is given by the rules below, in order.
 
 1. x_r[n] = 0 while n < d_r, where n counts valid samples since the main reset ended.
-2. x_r[n] = 0 for the first 16 samples of a sector at whose start reader r's delay changed.
+2. x_r[n] = 0 for 16 samples from a position n0 at which reader r's delay changed, n0 to n0+15. The
+   window runs on across a later ``sector_start`` and starts again at a further change.
 3. Otherwise x_r[n] = raw_r[n - d_r], the sample that reader r delivered d_r samples earlier.
 
 A delay that does not change delivers no zeros, so a commit of the same offsets has no effect. The
 catch-up window of 16 samples (8 valid pairs) covers the line buffer reads that were issued with the
-old delay.
+old delay, which reach at most 11 samples past the change.
 
 4.2 Line buffer
 ---------------
@@ -195,8 +196,9 @@ high.
 
 In ``func`` mode ``clk`` runs at 889 ps and ``pclk`` at 10 ns. In ``shift`` mode both run at 10 ns with
 ``scan_en`` and ``test_mode`` high. Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose
-test enable is ``scan_en``. They gate the shadow register, the active parameter registers and the offset
-registers, which change only on a load, a swap or an APB write.
+test enable is ``scan_en``. They gate the shadow register, the active parameter registers, the offset
+registers and the readers' delay registers, which change only on a load, a swap, an APB write or an
+applied set of offsets.
 
 6.2 Bridge timing
 -----------------
