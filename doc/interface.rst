@@ -140,8 +140,8 @@ The load time is therefore 2 cycles: a ``sector_start`` two or more edges after 
 ``zone_load`` swaps in the new zone. An APB access of the zone memories can hold a load back by at most
 two cycles.
 
-After the main reset the loaded flag is clear and the shadow and the active parameters are zero, so every
-LLR is zero until the first swap.
+After the main reset the loaded flag is clear and the active parameters are zero, so every LLR is zero
+until the first swap. The shadow is not reset, because no swap can launch before a load has written it.
 
 4. APB slave
 ============

@@ -169,7 +169,8 @@ while the flag is set and no load is kept or in flight. A ``zone_load`` that arr
 cycle-level rules and the outcome for a ``zone_load`` from 2 cycles before a ``sector_start`` to 12
 cycles after it are in the Girasol-DET Interface Specification, section 3.1. The load time is 2 cycles.
 
-After the main reset the active parameters are zero, so every LLR is zero until the first swap.
+After the main reset the active parameters are zero, so every LLR is zero until the first swap. The shadow holds only the
+fields of the record that the layers use (591 bits at F = 4) and has no reset.
 
 5.4 Zone memory port
 --------------------

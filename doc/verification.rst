@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. verification.rst
+.. Top-level testbench runs and the four-state run
+.. ==========================================================================
+
+=========================
+Girasol-DET Verification
+=========================
+
+The design is verified at its top level, ``girasol_det``, by one self-checking testbench,
+``tb/girasol_det_tb.sv``, which was written from the Girasol-DET Design Specification and the
+Girasol-DET Interface Specification and not from the RTL. It compares every LLR with the vectors that
+the reference model writes into ``tests/cases/``, and checks the ports' timing rules in every cycle. A
+short four-state simulation in ``tests/xcheck/`` covers unknown values after reset, which the
+two-state Verilator runs cannot see.
+
+1. Testbench
+============
+
+1.1 Clocks and sampling
+-----------------------
+
+``clk`` runs at the period given by ``+period_ns`` (889 ps in ``func``), with its first rising edge at
+1 ns. ``pclk`` runs at 10 ns with its first rising edge at 3.271 ns, so the phase between the clocks
+moves by 0.249 of a ``clk`` period every ``pclk`` cycle and sweeps every offset in a run. Inputs are
+driven at falling edges. Outputs are sampled 1 ps ahead of each rising edge, which is the value that a
+receiver takes at that edge, and the reset pins move only where they are at least 20 ps away from a
+rising edge of either clock, so that the edge at which a synchronizer first sees a reset is known.
+
+1.2 Checks in every run
+-----------------------
+
+The checks below are applied in every cycle once the power-up reset has acted.
+
+==========================================  =================================================================
+Check                                       Rule
+==========================================  =================================================================
+LLR values                                  Equal to the case's ``N.llr.hex`` entry for that pair, in both lanes
+Latency                                     Exactly 13 ``clk`` cycles from the edge that samples a valid pair
+                                            to the edge at which ``llr_valid`` is sampled high for it
+Pair count                                  One output pair for every accepted input pair, and none other
+Idle outputs                                ``llr_l0`` and ``llr_l1`` zero while ``llr_valid`` is low
+Main reset                                  ``llr_valid`` low from the fourth edge at which ``rst_n`` is seen
+                                            low. Pairs are accepted from the third edge at which it is seen
+                                            high. Pairs in flight when it falls may be lost.
+``apb_pready``                              High only in an access phase, for one cycle per transfer, and low
+                                            from the fourth edge at which ``presetn`` is seen low
+``apb_pslverr``                             High only with ``apb_pready``
+``apb_prdata``                              Zero except in the completion cycle of a read without error
+Transfer length                             At most 6 ``pclk`` cycles from the setup phase to ``apb_pready``,
+                                            with at least 4 idle cycles before each transfer
+Time-out                                    No ``apb_pready`` within 40 ``pclk`` cycles, or the run's
+                                            watchdog (2 ms of simulated time) fails the run
+==========================================  =================================================================
+
+In the three cycles after ``presetn`` is first seen low the bench has already dropped its transfer,
+as a master on the same reset would, while the slave can still complete it, so ``apb_pready`` and
+``apb_prdata`` are not judged in those cycles. A mismatch prints the case, the pair index, the expected
+and the received LLRs, and the run ends with ``BENCH FAIL`` after ten failed checks.
+
+1.3 Directed stimulus
+---------------------
+
+Directed tests use tag zones, whose output weights and output shift are zero, so that every LLR
+equals the zone's output bias (the tag, from -31 to 31). The zone that is active after a swap can then
+be read from the LLRs without a model, and the rest of the zone record holds random data that is read
+back over APB. The bench keeps its own copy of every zone word and register that it writes.
+
+A transfer cut by ``rst_n`` must end with ``apb_pslverr`` when the reset took effect at least 4
+``pclk`` periods before the transfer's ``apb_pready`` cycle. That is the time the Design Specification,
+section 6.3, gives for the reset state to cross and end the transfer (up to 3 cycles through the
+synchronizer and one for the slave). A transfer completed closer to the reset may end without error,
+and a zone write that ends without error must have written its word.
+
+2. Runs
+=======
+
+The runs are selected by plusargs and are listed in the table below, with the findings of the design
+review that each covers (R1 to R10 from the plan review, S1 and S2 from the second review).
+
+==============  ======================================================================  ==============
+Run             Coverage                                                                Findings
+==============  ======================================================================  ==============
+``workload``    The sustained workload case: six sectors with a zone switch at each,    R1, R10
+                zones that differ in every weight, bias and shift, every LLR
+                compared. Prints ``llrs_per_cycle``, ``latency_cycles`` and the stream
+                window (``stream_start_ns``, ``stream_end_ns``).
+``gaps``        The gaps case: ``smp_valid`` gaps with random data and strobes in the   R10
+                gaps, offsets committed and a zone rewritten during the stream. Prints
+                ``gaps_llrs_per_cycle``, which must be below 2.0.
+``offsets``     Cases ``offsets_a`` to ``offsets_e``, each after both resets: offsets   R3
+                (10, 47, 610) and (0, 37, 600) must give identical LLR streams, and
+                (4, 6, 8), (1,024, 1,024, 1,024) and (0, 1,024, 1,024) keep the
+                latency at 13. Prints ``offsets_latency_cycles``.
+``zone_sweep``  The zone_sweep case: ``zone_load`` from 2 cycles before to 12 cycles    R1, R2, R4
+                after a ``sector_start``, with and without gaps, zones differing only
+                in b1, s2 or b3, and the switch with llr[n0] = 0, llr[n0+1] = 31.
+``apb``         Reset values; register read-back; ``apb_paddr[1:0]`` ignored; every    R5, S1
+                error of Interface section 4 (unmapped addresses, including those one
+                address bit from a register or zone word, macro 3, writes to ID,
+                STATUS and DELAYn, offsets above 1,024) with no effect and zero read
+                data; every zone and macro written and read back; a word write
+                keeping its row; COMMIT, STATUS and DELAYn through commits, a later
+                commit, a staged write after a commit and ``sector_start`` with and
+                without ``smp_valid``; two loads kept behind a token; ``zone_load`` on
+                each clk edge from 3 before to 34 after the setup edge of a zone
+                write, loading another zone or the written one, judged by read-back
+                and by a load and swap; ``zone_load`` held high for 1,000 cycles
+                during zone writes; back-to-back swaps; then the mixed_commit case.
+``reset_main``  ``rst_n`` at its minimum length: alone in random traffic from a random  S2
+                state, with a read started while it is in effect (``apb_pslverr``);
+                in the setup, first access and later access cycle of a register
+                write, a read and a zone write; in each ``clk`` cycle from 3 before
+                the setup edge to the end of a zone write, with the word read back
+                old or new and its neighbour unchanged. After each: a pair and a zone
+                load at the third edge, the first APB access allowed, a swap, and
+                the registers at their reset values. Then the reset_base case.
+``reset_apb``   ``presetn`` at its minimum length while the workload stream runs and    R5
+                is compared in full: alone, and in each phase of a register write, a
+                write to ID, a zone read and a zone write, each followed by an access
+                at the third ``pclk`` edge, which must get its own response. Then a
+                zone write held back by a held ``zone_load`` and cut by ``presetn``,
+                and a write at the first allowed edge, both taking effect.
+``reset_both``  Both resets at their minimum lengths in random traffic with a zone      S2
+                write in flight: together, ``presetn`` first and ``rst_n`` within it,
+                and the reverse. Then both together and the reset_base case.
+==============  ======================================================================  ==============
+
+The workload's in-stream register reads are left out of ``reset_apb``, whose APB port is busy with the
+``presetn`` events.
+
+3. Four-state run
+=================
+
+``tests/xcheck/run.sh`` simulates ``girasol_det`` with Icarus Verilog (``iverilog -g2012``), the
+project's model of fakeram7_64x256, the kit's model of fakeram7_256x32 and the ICG model. The
+inputs are unknown until both resets are applied. From the first edge after both resets have acted,
+``llr_valid``, ``apb_pready`` and ``apb_pslverr`` must be known at every rising edge, and ``llr_l0``
+and ``llr_l1`` must be known while ``llr_valid`` is high. The stimulus writes two zones, commits
+offsets that send readers through their line buffers, streams 1,800 cycles with loads, swaps and APB
+reads, and pulses each reset alone in traffic. The script fails on any unknown value, on a warning
+from a RAM model about an unknown control, and when the run cannot be built or ends without its
+verdict.
+
+The kit's fakeram7_256x32 model ORs every write into the old word and holds a timing block that Icarus
+cannot read. The script therefore runs on a copy under ``build/`` that writes the word and has no
+timing block. The script is shown to fail on ``tests/cases/xcheck_unreset_busy.patch``, which leaves
+the APB slave's busy flip-flop without reset, with
+``tests/xcheck/run.sh --patch tests/cases/xcheck_unreset_busy.patch``.
+
+4. Not covered
+==============
+
+The items below are not checked by these runs.
+
+* The ``shift`` mode and the scan chains, which are stitched in the layout.
+* The port-access cycle of an APB zone write cannot be seen at the ports. The ``zone_load`` sweep
+  covers it by the window of Design Specification, section 6.2 (request at ``pclk`` edge P0 or P1,
+  2 to 3 cycles to cross, then decode and the pair), with margin.
+* A commit less than 2 edges before a ``sector_start`` cannot be placed from ``pclk``, so the rule
+  of Interface section 4.2 for that case is not checked.
+* ``STATUS.LOAD_BUSY`` and ``SWAP_BUSY`` are checked only while they are held up by strobes on every
+  cycle, because a single load or token ends before an APB read can land.
