@@ -268,7 +268,7 @@ alone is given in the table below.
 Reset         Cleared                                              Kept, and what the ports do meanwhile
 ============  ===================================================  =========================================
 ``rst_n``     pipeline, tap history, sample counts, offsets and    zone memory. Samples and strobes are
-              delays, loaded flag, kept load, shadow, active       ignored, ``llr_valid`` is low, and every
+              delays, loaded flag, kept load, active               ignored, ``llr_valid`` is low, and every
               parameters, registers                                APB transfer ends with ``apb_pslverr``
 ``presetn``   APB slave state                                      every ``clk`` state. ``apb_pready`` is
                                                                    low. A transfer cut off by it may or may
