@@ -289,8 +289,10 @@ Reset         Minimum low time             First transfer accepted after the res
                                            third ``pclk`` edge at which ``presetn`` is high, or later
 ============  ===========================  ================================================================
 
-An APB zone write that is in flight when ``rst_n`` takes effect may already have written the memory,
-although the transfer ends with ``apb_pslverr``. Software rewrites that word after the reset.
+A transfer in flight when ``rst_n`` takes effect ends in one of two ways. If the ``clk`` side had
+already answered it, it ends without error and has taken effect. Otherwise it ends with ``apb_pslverr``,
+at the latest 4 ``pclk`` periods after the reset took effect, and has no effect on the registers; a zone
+write among these may already have written the memory. Software rewrites that word after the reset.
 
 6. Scan
 =======

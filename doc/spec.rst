@@ -237,8 +237,9 @@ B = 8 ``clk`` cycles (7.1 ns) after the request falls. The minimum low time of `
 ------------------
 
 While ``rst_n`` is in effect, samples and strobes are ignored, ``llr_valid`` is low, and every APB
-transfer ends with ``apb_pslverr`` and no effect on the registers. A zone write that was in flight when
-the reset took effect may already have written the memory. While ``presetn`` is in effect the main
+transfer that the ``clk`` side has not answered ends with ``apb_pslverr`` and no effect on the registers,
+within 4 ``pclk`` periods of the reset taking effect. A transfer that the ``clk`` side answered before the
+reset ends without error, and a zone write that was in flight may already have written the memory. While ``presetn`` is in effect the main
 domain runs on, ``apb_pready`` is low, and a transfer cut off by the reset may or may not take effect.
 Register contents and the zone memories survive ``presetn``.
 

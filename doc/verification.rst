@@ -102,11 +102,13 @@ Run             Coverage                                                        
                 data; every zone and macro written and read back; a word write
                 keeping its row; COMMIT, STATUS and DELAYn through commits, a later
                 commit, a staged write after a commit and ``sector_start`` with and
-                without ``smp_valid``; two loads kept behind a token; ``zone_load`` on
-                each clk edge from 3 before to 34 after the setup edge of a zone
-                write, loading another zone or the written one, judged by read-back
-                and by a load and swap; ``zone_load`` held high for 1,000 cycles
-                during zone writes; back-to-back swaps; then the mixed_commit case.
+                without ``smp_valid``; loads kept behind a token, a ``sector_start``
+                while one is kept, and a second load up to 12 edges after the launch;
+                ``zone_load`` on each clk edge from 3 before to 34 after the setup
+                edge of a zone write, loading another zone or the written one, judged
+                by read-back and by a load and swap; ``zone_load`` held high for
+                1,000 cycles during zone writes; back-to-back swaps; then the
+                mixed_commit case.
 ``reset_main``  ``rst_n`` at its minimum length: alone in random traffic from a random  S2
                 state, with a read started while it is in effect (``apb_pslverr``);
                 in the setup, first access and later access cycle of a register
@@ -127,7 +129,8 @@ Run             Coverage                                                        
 ==============  ======================================================================  ==============
 
 The workload's in-stream register reads are left out of ``reset_apb``, whose APB port is busy with the
-``presetn`` events.
+``presetn`` events. ``+seed=N`` (default 1) moves every random reset time, random datum and the random
+traffic, and ``reset_main``, ``reset_apb`` and ``reset_both`` are also run with seeds 2, 3 and 4.
 
 3. Four-state run
 =================
@@ -161,3 +164,34 @@ The items below are not checked by these runs.
   of Interface section 4.2 for that case is not checked.
 * ``STATUS.LOAD_BUSY`` and ``SWAP_BUSY`` are checked only while they are held up by strobes on every
   cycle, because a single load or token ends before an APB read can land.
+
+5. Results
+==========
+
+The runs were built with Verilator 5.046 (``--binary --timing``, ``--x-initial unique``) on the RTL
+of this checkout and run with ``+period_ns=0.889``. Every run ends with ``BENCH PASS``. The CPU time
+of each run and the figures it prints are given in the table below.
+
+==========================  ========  ==================================================================
+Run                         CPU (s)   Figures
+==========================  ========  ==================================================================
+``workload``                0.5       ``llrs_per_cycle`` 2.000, ``latency_cycles`` 13,
+                                      ``apb_cycles_max`` 4
+``gaps``                    0.4       ``gaps_llrs_per_cycle`` 1.410
+``offsets``                 0.7       ``offsets_latency_cycles`` 13
+``zone_sweep``              0.5
+``apb``                     3.2       ``apb_cycles_max`` 4
+``reset_main``              1.4
+``reset_apb``               0.7
+``reset_both``              0.8
+``reset_main +seed=2``      1.3
+``reset_apb +seed=3``       0.6
+``reset_both +seed=4``      0.7
+==========================  ========  ==================================================================
+
+In the ``rst_n`` sweep across a zone write, the 12 resets that took effect up to 8 ``clk`` cycles
+after the setup edge ended the transfer with ``apb_pslverr`` (5 with the old word, 7 with the new),
+and the 40 later ones ended without error with the new word. Seeds 2 to 25 of ``apb``, ``reset_main``,
+``reset_apb`` and ``reset_both`` with randomized initial register values, and the runs at 0.8, 1.0 and
+1.3 ns, also pass. The four-state run passes on the RTL and fails on the patch. Gate-level runs are made
+by the sign-off command and were not run here.
