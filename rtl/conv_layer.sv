@@ -108,7 +108,7 @@ module conv_layer (
   // end of the cycle. Every pair then meets the bias of its own stage 3.
   logic [1:0][15:0] bias_ahead;
 
-  assign bias_ahead = rst ? '0 : (copy_b ? b1_shadow : bias);
+  assign bias_ahead = copy_b ? b1_shadow : bias;
 
   // --------------------------------------------------------------------------
   // Stage 2: multiply

@@ -109,7 +109,7 @@ module fusion_layer
   // end of the cycle. Every pair then meets the bias of its own stage 7.
   logic [F-1:0][15:0] bias_ahead;
 
-  assign bias_ahead = rst ? '0 : (copy_b ? b2_shadow : bias);
+  assign bias_ahead = copy_b ? b2_shadow : bias;
 
   // --------------------------------------------------------------------------
   // Stage 5: transport and Booth recoding

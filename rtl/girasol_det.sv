@@ -60,6 +60,19 @@ module girasol_det
     .rst       (prst)
   );
 
+  // Registered copies of the main reset for the datapath. Each is one cycle
+  // behind rst, which the pipeline absorbs: a unit at stage 1 or later first
+  // sees the first accepted pair after its copy has been released.
+  logic [2:0] rst_reader;
+  logic       rst_fusion;
+  logic       rst_output;
+
+  always_ff @(posedge clk) begin
+    rst_reader <= {3{rst}};
+    rst_fusion <= rst;
+    rst_output <= rst;
+  end
+
   // Chains are stitched in the layout
   assign scan_out = '0;
 
@@ -258,7 +271,7 @@ module girasol_det
 
     reader_align u_align (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst_reader[r]),
       .scan_en    (scan_en),
       .valid      (valid0),
       .smp_l0     (smp0_l0[r]),
@@ -274,7 +287,7 @@ module girasol_det
 
     conv_layer u_conv (
       .clk       (clk),
-      .rst       (rst),
+      .rst       (rst_reader[r]),
       .scan_en   (scan_en),
       .cur_l0    (cur_l0),
       .cur_l1    (cur_l1),
@@ -299,7 +312,7 @@ module girasol_det
 
   fusion_layer u_fusion (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_fusion),
     .scan_en   (scan_en),
     .a1        (a1),
     .w2_shadow (w2_shadow),
@@ -313,7 +326,7 @@ module girasol_det
 
   output_layer u_output (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_output),
     .scan_en   (scan_en),
     .valid8    (valid[8]),
     .h         (h),

@@ -115,7 +115,7 @@ module output_layer
   // end of the cycle. Every pair then meets the bias of its own stage 10.
   logic [15:0] bias_ahead;
 
-  assign bias_ahead = rst ? '0 : (copy_b ? b3_shadow : bias);
+  assign bias_ahead = copy_b ? b3_shadow : bias;
 
   // --------------------------------------------------------------------------
   // Tap history
