@@ -22,7 +22,7 @@ module conv_layer (
 
   localparam int SUM_BITS     = 17;
   localparam int TREE_ROWS    = 11;
-  localparam int KEPT_ROWS    = 2;
+  localparam int KEPT_ROWS    = 3;
   localparam int PREFIX_STEPS = 5;
 
   // Rows left after a number of 3:2 compression levels

@@ -23,7 +23,7 @@ module fusion_layer
 
   localparam int SUM_BITS     = 18;
   localparam int TREE_ROWS    = 25;
-  localparam int KEPT_ROWS    = 4;
+  localparam int KEPT_ROWS    = 6;
   localparam int PREFIX_STEPS = 5;
 
   // Rows left after a number of 3:2 compression levels

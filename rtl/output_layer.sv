@@ -25,7 +25,7 @@ module output_layer
   localparam int SUM_BITS     = 19;
   localparam int PRODUCTS     = 2 * F;
   localparam int TREE_ROWS    = 4 * PRODUCTS + 1;
-  localparam int KEPT_ROWS    = 4;
+  localparam int KEPT_ROWS    = 6;
   localparam int PREFIX_STEPS = 5;
 
   // Each product row has its sign bit inverted, which costs 2^8 at the row's
