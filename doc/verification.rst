@@ -72,6 +72,33 @@ section 6.3, gives for the reset state to cross and end the transfer (up to 3 cy
 synchronizer and one for the slave). A transfer completed closer to the reset may end without error,
 and a zone write that ends without error must have written its word.
 
+Two rules are judged against the ``clk`` edges that follow a transfer's setup edge P0, because the
+edge at which the ``clk`` side performs a transfer cannot be seen at the ports. The request cannot
+rise before P0 and rises by the next ``pclk`` edge P1, the synchronizer shows it from the second to the
+third ``clk`` edge after it rises, and a register write is done within the 2 cycles that follow.
+A commit is therefore armed from the third ``clk`` edge after P0 at the earliest, so a
+``sector_start`` at the fourth edge or earlier never applies the set, and one from the seventh ``clk``
+edge after P1 always does. A ``zone_load`` completes 2 edges after it is sampled and an APB access
+can hold it back by at most 2 more, so a ``sector_start`` 4 edges after the ``zone_load`` must swap
+in the requested zone wherever the load falls in a zone write.
+
+The offset_phases case commits six sets of offsets during its stream. A line buffer word holds four
+samples, and the phase of a delay (the delay modulo 4) decides which position of which word each lane
+reads in each pair, so the sets give every reader a buffered delay at every phase: (0, 13, 602),
+(9, 0, 1,023), (514, 263, 0), (19, 0, 8), (0, 1,022, 17) and (1,024, 600, 0). The generator checks
+that one lost bit in each buffered reader, lane and pair parity of every sector changes the LLRs.
+
+The ``reset_main`` run also pulses ``rst_n`` for two ``clk`` edges, far below its minimum length, in
+each ``clk`` cycle of an ``OFFSET2`` write. Such a pulse is outside what the specification allows, so
+neither the response nor the end of the transfer is judged, and a transfer that is still waiting
+12 ``pclk`` cycles after its setup edge is ended by ``presetn`` at its minimum length. Only the rule of
+the Design Specification, section 6.2, is checked: a request left high across the reset is never
+performed by the new state, so ``OFFSET2`` must read its reset value afterwards. The rule is judged
+when the first ``clk`` edge that sees ``rst_n`` low is at or after the first ``clk`` edge after P1,
+because the request rises by P1 and is shown by the third ``clk`` edge after it. An earlier
+pulse may also end before the ``clk`` side has seen the request, which then performs it as a new
+transfer, so ``OFFSET2`` may read either value there.
+
 2. Runs
 =======
 
@@ -91,24 +118,28 @@ Run             Coverage                                                        
 ``offsets``     Cases ``offsets_a`` to ``offsets_e``, each after both resets: offsets   R3
                 (10, 47, 610) and (0, 37, 600) must give identical LLR streams, and
                 (4, 6, 8), (1,024, 1,024, 1,024) and (0, 1,024, 1,024) keep the
-                latency at 13. Prints ``offsets_latency_cycles``.
+                latency at 13. Then the offset_phases case, six sectors whose sets
+                are committed during the stream and give every reader a buffered
+                delay (8 to 1,024) at each phase of a four-sample word. Prints
+                ``offsets_latency_cycles``.
 ``zone_sweep``  The zone_sweep case: ``zone_load`` from 2 cycles before to 12 cycles    R1, R2, R4
                 after a ``sector_start``, with and without gaps, zones differing only
                 in b1, s2 or b3, and the switch with llr[n0] = 0, llr[n0+1] = 31.
-``apb``         Reset values; register read-back; ``apb_paddr[1:0]`` ignored; every    R5, S1
+``apb``         Reset values; register read-back; ``apb_paddr[1:0]`` ignored; every     R5, S1
                 error of Interface section 4 (unmapped addresses, including those one
                 address bit from a register or zone word, macro 3, writes to ID,
                 STATUS and DELAYn, offsets above 1,024) with no effect and zero read
                 data; every zone and macro written and read back; a word write
                 keeping its row; COMMIT, STATUS and DELAYn through commits, a later
                 commit, a staged write after a commit and ``sector_start`` with and
-                without ``smp_valid``; loads kept behind a token, a ``sector_start``
-                while one is kept, and a second load up to 12 edges after the launch;
-                ``zone_load`` on each clk edge from 3 before to 34 after the setup
-                edge of a zone write, loading another zone or the written one, judged
-                by read-back and by a load and swap; ``zone_load`` held high for
-                1,000 cycles during zone writes; back-to-back swaps; then the
-                mixed_commit case.
+                without ``smp_valid``; a commit against one ``sector_start`` at each
+                clk edge from 1 to 20 after its setup edge; loads kept behind a
+                token, a ``sector_start`` while one is kept, and a second load up to
+                12 edges after the launch; ``zone_load`` on each clk edge from 3
+                before to 34 after the setup edge of a zone write, loading another
+                zone or the written one, judged by read-back and by a swap 4 edges
+                after the ``zone_load``; ``zone_load`` held high for 1,000 cycles
+                during zone writes; back-to-back swaps; then the mixed_commit case.
 ``reset_main``  ``rst_n`` at its minimum length: alone in random traffic from a random  S2
                 state, with a read started while it is in effect (``apb_pslverr``);
                 in the setup, first access and later access cycle of a register
@@ -116,7 +147,8 @@ Run             Coverage                                                        
                 the setup edge to the end of a zone write, with the word read back
                 old or new and its neighbour unchanged. After each: a pair and a zone
                 load at the third edge, the first APB access allowed, a swap, and
-                the registers at their reset values. Then the reset_base case.
+                the registers at their reset values. Then a two-edge ``rst_n`` pulse
+                in each clk cycle of an ``OFFSET2`` write, and the reset_base case.
 ``reset_apb``   ``presetn`` at its minimum length while the workload stream runs and    R5
                 is compared in full: alone, and in each phase of a register write, a
                 write to ID, a zone read and a zone write, each followed by an access
@@ -160,8 +192,13 @@ The items below are not checked by these runs.
 * The port-access cycle of an APB zone write cannot be seen at the ports. The ``zone_load`` sweep
   covers it by the window of Design Specification, section 6.2 (request at ``pclk`` edge P0 or P1,
   2 to 3 cycles to cross, then decode and the pair), with margin.
-* A commit less than 2 edges before a ``sector_start`` cannot be placed from ``pclk``, so the rule
-  of Interface section 4.2 for that case is not checked.
+* A commit cannot be placed against a ``sector_start`` from ``pclk`` to the exact edge, so the rule of
+  Interface section 4.2 is judged only through the bounds of section 1.3. A ``sector_start`` from the
+  fifth ``clk`` edge after the setup edge to the sixth after the next ``pclk`` edge may apply the set
+  or not.
+* The specification does not give the ``pclk`` edge at which a transfer's request rises. A request
+  that rises one ``pclk`` cycle later than in this RTL, for instance on the first transfer after
+  ``presetn``, still lets the transfer end within the 6-cycle bound and is not seen.
 * ``STATUS.LOAD_BUSY`` and ``SWAP_BUSY`` are checked only while they are held up by strobes on every
   cycle, because a single load or token ends before an APB read can land.
 
@@ -180,18 +217,30 @@ Run                         CPU (s)   Figures
 ``gaps``                    0.4       ``gaps_llrs_per_cycle`` 1.410
 ``offsets``                 0.7       ``offsets_latency_cycles`` 13
 ``zone_sweep``              0.5
-``apb``                     3.2       ``apb_cycles_max`` 4
-``reset_main``              1.4
-``reset_apb``               0.7
-``reset_both``              0.8
-``reset_main +seed=2``      1.3
-``reset_apb +seed=3``       0.6
-``reset_both +seed=4``      0.7
+``apb``                     2.5       ``apb_cycles_max`` 4
+``reset_main``              1.2
+``reset_apb``               0.6
+``reset_both``              0.7
+``reset_main +seed=2``      1.2
+``reset_apb +seed=3``       0.7
+``reset_both +seed=4``      0.6
 ==========================  ========  ==================================================================
 
 In the ``rst_n`` sweep across a zone write, the 12 resets that took effect up to 8 ``clk`` cycles
 after the setup edge ended the transfer with ``apb_pslverr`` (5 with the old word, 7 with the new),
-and the 40 later ones ended without error with the new word. Seeds 2 to 25 of ``apb``, ``reset_main``,
+and the 40 later ones ended without error with the new word. In the commit sweep the set was applied
+by every ``sector_start`` from the sixth ``clk`` edge after the setup edge on. Of the 37 short ``rst_n``
+pulses across an ``OFFSET2`` write, the 8 first seen low at the first to the eighth ``clk`` edge after
+the setup edge left the transfer waiting until ``presetn``, the next 2 ended it with ``apb_pslverr``,
+and the 27 later ones came after the ``clk`` side had answered it, so it ended without error.
+``OFFSET2`` read 0 after all 37, of which 25 are judged. Seeds 2 to 25 of ``apb``, ``reset_main``,
 ``reset_apb`` and ``reset_both`` with randomized initial register values, and the runs at 0.8, 1.0 and
 1.3 ns, also pass. The four-state run passes on the RTL and fails on the patch. Gate-level runs are made
 by the sign-off command and were not run here.
+
+The mutant check of the sign-off command (``signoff run signoff/girasol_det.toml --only mutants``)
+catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic. The survivor
+inverts the reset value of the synchronizer that brings the main reset state to the ``pclk`` side. It
+delays the request of a transfer whose setup edge is the first one allowed after ``presetn`` by one
+``pclk`` cycle, so that transfer ends after 5 ``pclk`` cycles instead of 4, which section 4 leaves
+unseen.

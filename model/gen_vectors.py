@@ -13,9 +13,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from girasol_model import (  # noqa: E402
-    ADDR_COMMIT, ADDR_DELAY, ADDR_ID, ADDR_OFFSET, ADDR_STATUS, LLR_END, LLR_MAX, LLR_MIN, MACROS,
+    ADDR_COMMIT, ADDR_DELAY, ADDR_ID, ADDR_OFFSET, ADDR_STATUS, LANES, LLR_END, LLR_MAX, LLR_MIN, MACROS,
     OP_END, OP_READ, OP_WRITE, READERS, SAMPLE_MAX, SAMPLE_MIN, STIM_END, WORDS_PER_MACRO, COPY_EDGES,
     Cycle, Detector, Zone, encode_llr, field_layout, encode_op, encode_stim, q6, q8, read_fusion_width, run_stream,
+    to_signed,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -583,6 +584,97 @@ def case_offsets(f):
     return cases
 
 
+class StuckBufferBit(Detector):
+    """A faulty alignment unit that loses one bit of the samples that it reads
+    back from a line buffer. Each window (first pair, end pair, reader, parity,
+    lane) names the reader, and the lane in pairs of one parity, that lose it."""
+
+    def __init__(self, fusion_width, windows, bit=3):
+        super().__init__(fusion_width)
+        self.windows = windows
+        self.bit = bit
+
+    def _enter(self, edge, samples):
+        super()._enter(edge, samples)
+        t = self.pairs_in - 1
+        for first, end, reader, parity, lane in self.windows:
+            if first <= t < end and t % 2 == parity and self.delays[reader] >= PHASE_MIN_DELAY:
+                n = 2 * t + lane
+                x = self.aligned[reader][n]
+                self.aligned[reader][n] = to_signed((x & 0x3F) & ~(1 << self.bit), 6)
+
+
+# Delays below 8 come from the register tail and not from the line buffer
+PHASE_MIN_DELAY = 8
+
+# Each set leaves one reader at 0 and gives the other two buffered delays, so
+# that the six sets put every reader at every phase of a four-sample word
+PHASE_SETS = (
+    (0, 13, 602),
+    (9, 0, 1023),
+    (514, 263, 0),
+    (19, 0, 8),
+    (0, 1022, 17),
+    (1024, 600, 0),
+)
+PHASE_WINDOW = 100
+PHASE_SPACING = 110
+
+
+def case_offset_phases(f):
+    case = Case("offset_phases", f, 707, "every reader at every delay phase of a line buffer word")
+    rng = case.rng
+    zone_id = 0x27
+    case.write_zone(zone_id, random_zone(rng, f, FIT))
+    case.write_offsets(PHASE_SETS[0])
+
+    # One sector for each set; the next set is written and committed during it
+    case.idle(3)
+    length = 20 + 4 * APB_SPACING + APB_WINDOW
+    first_pairs = []
+    starts = []
+    for _ in PHASE_SETS:
+        first_pairs.append(case.pair_count())
+        starts.append(case.pairs(length)[0])
+    case.idle(2)
+    case.load(0, zone_id)
+    for k, start in enumerate(starts):
+        case.sector(start)
+        if k + 1 == len(PHASE_SETS):
+            break
+        operations = [(ADDR_OFFSET[r], offset) for r, offset in enumerate(PHASE_SETS[k + 1])]
+        operations.append((ADDR_COMMIT, 1))
+        for i, (address, data) in enumerate(operations):
+            case.apb(start + 20 + APB_SPACING * i, OP_WRITE, address, data)
+    case.apb(starts[-1] + 20, OP_READ, ADDR_DELAY[0])
+
+    case.fill_samples(readback(rng, 2 * case.pair_count()))
+    result = case.finish()
+    assert [entry[1] for entry in result.detector.delay_log] == list(PHASE_SETS)
+    assert case.stream_ops[-1][3] == PHASE_SETS[-1][0]
+    for r in range(READERS):
+        phases = {offsets[r] % 4 for offsets in PHASE_SETS if offsets[r] >= PHASE_MIN_DELAY}
+        assert phases == {0, 1, 2, 3}, f"reader {r} phases {phases}"
+
+    # A lost bit in each buffered reader, lane and pair parity of every sector,
+    # one at a time in windows that are far enough apart to be told apart
+    windows = []
+    for first, offsets in zip(first_pairs, PHASE_SETS):
+        combinations = [(r, parity, lane) for r in range(READERS) if offsets[r] >= PHASE_MIN_DELAY
+                        for parity in range(2) for lane in range(LANES)]
+        for j, combination in enumerate(combinations):
+            begin = first + 40 + PHASE_SPACING * j
+            assert begin + PHASE_WINDOW <= first + length
+            windows.append((begin, begin + PHASE_WINDOW, *combination))
+    faulty = case.simulate(detector=StuckBufferBit(f, windows)).llrs
+    for begin, end, r, parity, lane in windows:
+        assert faulty[begin:end + 2] != result.llrs[begin:end + 2], \
+            f"lost bit of reader {r}, lane {lane}, pair parity {parity} at pairs {begin} to {end} not seen"
+    case.checks.append(f"{len(windows)} lost bits of buffered samples, by reader, delay phase, lane and pair "
+                       f"parity, caught")
+    return case
+
+
 def case_zone_sweep(f):
     case = Case("zone_sweep", f, 404, "zone_load from -2 to +12 cycles around a sector_start, R1 and R4 switches")
     rng = case.rng
@@ -818,7 +910,7 @@ def case_reset_base(f):
 
 def build_cases(fusion_width):
     cases = [case_workload(fusion_width), case_gaps(fusion_width)]
-    cases += case_offsets(fusion_width)
+    cases += case_offsets(fusion_width) + [case_offset_phases(fusion_width)]
     cases += [case_zone_sweep(fusion_width), case_mixed_commit(fusion_width), case_reset_base(fusion_width)]
     return cases
 

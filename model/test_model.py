@@ -25,7 +25,7 @@ from gen_vectors import aligned_fit_set, random_zone as fitted_zone  # noqa: E40
 ROOT = Path(__file__).resolve().parent.parent
 FIT = aligned_fit_set()
 CASE_NAMES = ("workload", "gaps", "offsets_a", "offsets_b", "offsets_c", "offsets_d", "offsets_e",
-              "zone_sweep", "mixed_commit", "reset_base")
+              "offset_phases", "zone_sweep", "mixed_commit", "reset_base")
 
 
 # ============================================================================

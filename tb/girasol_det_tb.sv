@@ -1316,11 +1316,11 @@ module girasol_det_tb;
   endtask
 
   task automatic test_offsets();
-    string names [5];
+    string names [6];
     logic [11:0] first_llr [LLR_DEPTH];
     int first_count;
     int stream_latency;
-    names = '{"offsets_a", "offsets_b", "offsets_c", "offsets_d", "offsets_e"};
+    names = '{"offsets_a", "offsets_b", "offsets_c", "offsets_d", "offsets_e", "offset_phases"};
     stream_latency = 0;
     first_count = 0;
     foreach (names[n]) begin
@@ -1522,6 +1522,82 @@ module girasol_det_tb;
     apb_expect(ADDR_STATUS, status_value(LOADED | SWAPPED, TAG_ZONE_1, TAG_ZONE_1), "STATUS after the second swap");
   endtask
 
+  // A commit against a single sector_start at the k-th clk edge after the commit's setup edge P0.
+  // The request cannot rise before P0, the synchronizer shows it from the second clk edge after
+  // the rise, and the decode takes a cycle, so the set is armed from the third edge at the
+  // earliest and k <= 4 never applies it. The request rises by P1 and is shown by the third clk
+  // edge after it, and the write follows within 2 cycles, so from the seventh clk edge after P1
+  // the set is always applied (design specification, section 6.2, interface, section 4.2).
+  task automatic apb_commit_timing();
+    int setup_edge;
+    int first_edge;
+    int late_edge;
+    int sector_edge;
+    bit applied;
+    logic [10:0] value;
+    logic [31:0] delay;
+    logic [31:0] old_delay;
+    string what;
+    string outcomes;
+    apb_result_t result;
+
+    write_offsets(0, 0, 0, 0);
+    apb_read(ADDR_DELAY0, old_delay);
+    outcomes = "";
+    for (int k = 1; k <= 20; k++) begin
+      what  = $sformatf("sector_start at clk edge %0d after the setup edge of a commit", k);
+      value = 11'(1 + random_below(1024));
+      if (32'(value) == old_delay) begin
+        value = value ^ 11'h001;
+      end
+      apb_write(ADDR_OFFSET0, 32'(value));
+      staged_offset[0] = value;
+
+      // A setup edge well clear of the clk edges, so that the edge count is unambiguous
+      setup_edge = apb_next_edge() + 1;
+      while (edge_distance(pclk_edge_ps(setup_edge), CLK_FIRST_PS, clk_period_ps) < 100) begin
+        setup_edge++;
+      end
+      first_edge = first_clk_edge_at(pclk_edge_ps(setup_edge) + 1);
+      late_edge  = first_clk_edge_at(pclk_edge_ps(setup_edge + 1) + 1) + 6;
+      apb_post(setup_edge, 1, ADDR_COMMIT, 32'd1, CHECK_DONE, '0, "commit");
+      while (clk_count < first_edge + k - 3) begin
+        @(negedge clk);
+      end
+      drive_cycle(1, 1, 0, 0, sector_edge);
+      drive_idle(1);
+      if (sector_edge != first_edge + k - 1) begin
+        check_failed($sformatf("bench: %s was sampled at clk edge %0d, not %0d", what, sector_edge,
+                               first_edge + k - 1));
+      end
+      apb_collect(result);
+      apb_read(ADDR_DELAY0, delay);
+      applied = delay == 32'(value);
+      outcomes = {outcomes, applied ? "a" : "-"};
+      if (!applied && delay !== old_delay) begin
+        check_failed($sformatf("%s: DELAY0 reads %0d, neither old %0d nor new %0d", what, delay, old_delay, value));
+      end
+      if (applied && k <= 4) begin
+        check_failed($sformatf("%s: the set was applied before it could be armed", what));
+      end
+      if (!applied && sector_edge >= late_edge) begin
+        check_failed($sformatf("%s: the set was not applied, although the edge is at least 7 after P1", what));
+      end
+
+      // A set left armed is applied by the next sector_start
+      if (!applied) begin
+        apb_expect(ADDR_STATUS, status_value(ARMED | LOADED | SWAPPED, TAG_ZONE_1, TAG_ZONE_1),
+                   {what, ", STATUS with the set armed"});
+        drive_cycle(1, 1, 0, 0, sector_edge);
+        drive_idle(1);
+        apb_expect(ADDR_DELAY0, 32'(value), {what, ", DELAY0 after the next sector_start"});
+      end
+      old_delay = 32'(value);
+    end
+    apb_expect(ADDR_STATUS, status_value(LOADED | SWAPPED, TAG_ZONE_1, TAG_ZONE_1), "STATUS after the commit sweep");
+    $display("commit against a sector_start at clk edge 1 to 20 after its setup edge (a applied): %s", outcomes);
+  endtask
+
   // Loads kept behind a token: a sector_start meanwhile swaps nothing, and of two kept loads the later
   // one is loaded (interface, sections 3.1 and 4.3)
   task automatic apb_kept_loads();
@@ -1646,16 +1722,15 @@ module girasol_det_tb;
         end
         zone_load = 1'b1;
         zone_id   = 6'(load_zone);
-        @(negedge clk);
-        zone_load = 1'b0;
+
+        // The loaded zone, through a swap at the load time plus the longest hold-back by an
+        // APB access, 2 + 2 edges after the zone_load
+        drive_idle(3);
+        drive_cycle(1, 1, 0, 0, sector_edge);
+        drive_idle(1);
         apb_collect(result);
         zone_words[zone_slot(WRITE_ZONE, 2, 2)] = {16'(new_tag), 16'h0000};
         zone_tag[WRITE_ZONE] = new_tag;
-
-        // The loaded zone, through a swap
-        drive_idle(4);
-        drive_cycle(1, 1, 0, 0, sector_edge);
-        drive_idle(1);
         wait_flight_empty();
         if (!llr_at_edge.exists(sector_edge)) begin
           check_failed("no LLR after the swap beside a zone write");
@@ -1691,6 +1766,7 @@ module girasol_det_tb;
     apb_errors();
     apb_zone_memory();
     apb_commit_status();
+    apb_commit_timing();
     apb_kept_loads();
     apb_held_strobes();
     apb_load_sweep();
@@ -1837,6 +1913,91 @@ module girasol_det_tb;
     $display("outcome by cycle from -3 (E old with pslverr, e new with pslverr, n new, o old): %s", outcomes);
   endtask
 
+  // rst_n low for two clk edges, shorter than its minimum length, in each clk cycle of an OFFSET2
+  // write. Outside the minimum length the specification promises only that a request left high
+  // across the reset is not performed by the new state (design specification, section 6.2), so
+  // OFFSET2 must read 0 afterwards once the clk side can have seen the request. It rises by pclk
+  // edge P1 and is shown by the third clk edge after it, so this holds when the first edge that
+  // sees rst_n low is at or after the first clk edge after P1. Before that the write may also be
+  // performed as a new transfer. A transfer still waiting 12 pclk cycles after its setup edge is
+  // ended by presetn at its minimum length.
+  task automatic main_reset_short();
+    int setup_edge;
+    int fall_edge;
+    int seen_edge;
+    int allowed;
+    int judged;
+    int hung;
+    int performed;
+    logic [31:0] data;
+    logic [31:0] value;
+    string what;
+    string outcomes;
+    apb_result_t result;
+
+    stop_traffic();
+    judged    = 0;
+    hung      = 0;
+    performed = 0;
+    outcomes  = "";
+    for (int cycle = 0; cycle <= 36; cycle++) begin
+      what       = $sformatf("short rst_n %0d clk edges after the setup edge of an OFFSET2 write", cycle + 1);
+      data       = 32'(1 + random_below(1024));
+      setup_edge = apb_next_edge() + 1;
+      fall_edge  = first_clk_edge_at(pclk_edge_ps(setup_edge) + 1) + cycle;
+      seen_edge  = first_clk_edge_at(pclk_edge_ps(setup_edge + 1) + 1);
+      apb_post(setup_edge, 1, ADDR_OFFSET0 + 14'd8, data, CHECK_NONE, '0, "");
+
+      // Seen low at fall_edge and the edge after it
+      while (clk_count < fall_edge - 1) begin
+        @(negedge clk);
+      end
+      wait_clear();
+      rst_n = 1'b0;
+      while (clk_count < fall_edge + 1) begin
+        @(negedge clk);
+      end
+      wait_clear();
+      rst_n       = 1'b1;
+      rst_rise_ps = now_ps();
+      allowed     = first_pclk_edge_at(rst_rise_ps + 3 * PCLK_PERIOD_PS + 3 * clk_period_ps);
+      if (allowed > apb_allowed_edge) begin
+        apb_allowed_edge = allowed;
+      end
+
+      while (requests_served != requests_posted && pclk_count < setup_edge + 12) begin
+        @(negedge pclk);
+      end
+      if (requests_served != requests_posted) begin
+        hung++;
+        pulse_apb_reset(APB_RESET_NS);
+      end
+      apb_collect(result);
+
+      apb_read(ADDR_OFFSET0 + 14'd8, value);
+      if (value === data) begin
+        performed++;
+      end
+      if (fall_edge >= seen_edge) begin
+        judged++;
+        if (value !== 32'd0) begin
+          check_failed($sformatf("%s: OFFSET2 reads %0d after the reset, the write was performed by the new state",
+                                 what, value));
+        end
+      end else if (value !== 32'd0 && value !== data) begin
+        check_failed($sformatf("%s: OFFSET2 reads %0d, neither 0 nor the written %0d", what, value, data));
+      end
+      outcomes = {outcomes, result.cut ? "c" : result.error ? "e" : value === data ? "n" : "o"};
+      foreach (staged_offset[r]) begin
+        staged_offset[r] = '0;
+      end
+      staged_offset[2] = value[10:0];
+    end
+    $display("short rst_n across an OFFSET2 write: %0d pulses, %0d judged, %0d ended by presetn, %0d written",
+             37, judged, hung, performed);
+    $display("outcome by clk edge from 1 (c ended by presetn, e pslverr, n written, o reset value): %s", outcomes);
+  endtask
+
   task automatic test_reset_main();
     int during_edge;
     apb_result_t result;
@@ -1866,6 +2027,7 @@ module girasol_det_tb;
     end
 
     main_reset_each_cycle();
+    main_reset_short();
 
     // From a random state, in traffic with a transfer in flight, then the reset_base case
     build_random_state(800);
