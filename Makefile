@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile
+# Girasol-DET implementation flow
+# ============================================================================
+
+SHELL    := /bin/bash
+DESIGN   := girasol_det
+RESULTS  := build/$(DESIGN)
+WORK     := build/flow
+STAMPS   := $(RESULTS)/stamps
+LOGS     := $(RESULTS)/logs
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+STA      ?= sta
+PYTHON   ?= python3
+
+# Run time and peak memory of every stage
+TIMED     = /usr/bin/time -a -o $(LOGS)/run_times.txt -f "$@ %e s %M kB"
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export RESULTS
+export RTL_FILES
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault unit clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changes. Its
+# stamp holds the checksums and is rewritten only when they differ, so make
+# compares the stamp's date and never the inputs' own dates.
+INPUTS_synth     = design.json $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/common.tcl \
+                   scripts/cell_report.tcl
+INPUTS_floorplan = $(RESULTS)/1_synth.v flow/settings.tcl flow/common.tcl flow/floorplan.tcl \
+                   flow/pins.tcl flow/south_pins.tcl constraints/func.sdc constraints/common.sdc
+INPUTS_pdn       = $(RESULTS)/2_floorplan.odb flow/settings.tcl flow/common.tcl flow/pdn.tcl
+INPUTS_global    = $(RESULTS)/3_pdn.odb flow/settings.tcl flow/common.tcl flow/place_global.tcl \
+                   flow/scan.tcl constraints/func.sdc constraints/common.sdc
+INPUTS_place     = $(RESULTS)/4_1_global.odb flow/settings.tcl flow/common.tcl flow/place.tcl \
+                   constraints/func.sdc constraints/common.sdc
+
+$(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.v
+$(STAMPS)/pdn.sum:       $(RESULTS)/2_floorplan.odb
+$(STAMPS)/global.sum:    $(RESULTS)/3_pdn.odb
+$(STAMPS)/place.sum:     $(RESULTS)/4_1_global.odb
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth:     $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn:       $(RESULTS)/3_pdn.odb
+place:     $(RESULTS)/4_place.odb
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
+	$(TIMED) $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	$(OPENROAD) -no_init -exit scripts/cell_report.tcl \
+	    > $(LOGS)/1_synth_cells.log 2>&1 || { tail -20 $(LOGS)/1_synth_cells.log; exit 1; }
+	@sed -n '/^CELLS/,$$p' $(LOGS)/1_synth_cells.log
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	    || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 \
+	    || { tail -30 $(LOGS)/3_pdn.log; exit 1; }
+
+$(RESULTS)/4_1_global.odb: $(STAMPS)/global.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/place_global.tcl > $(LOGS)/4_1_global.log 2>&1 \
+	    || { tail -30 $(LOGS)/4_1_global.log; exit 1; }
+
+$(RESULTS)/4_place.odb: $(STAMPS)/place.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/place.tcl > $(LOGS)/4_place.log 2>&1 \
+	    || { tail -30 $(LOGS)/4_place.log; exit 1; }
+	@sed -n '/^CELLS/,$$p' $(LOGS)/4_place.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Through global placement, with every check that the stages make on the way,
+# then the floorplan check on the placed database and on its own bad case
+ci-flow: $(RESULTS)/4_1_global.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/4_1_global.odb LEGALIZED=0
+	$(MAKE) --no-print-directory check-floorplan-fault
+
+FLOORPLAN_DB ?= $(RESULTS)/4_place.odb
+SOUTH_PINS   ?= flow/south_pins.tcl
+
+LEGALIZED    ?= 1
+
+check-floorplan:
+	SOUTH_PINS=$(SOUTH_PINS) FLOORPLAN_DB=$(FLOORPLAN_DB) LEGALIZED=$(LEGALIZED) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The same check against a pin list with two pins swapped must fail
+check-floorplan-fault: $(RESULTS)/4_1_global.odb
+	@mkdir -p $(WORK)
+	@if $(MAKE) --no-print-directory check-floorplan SOUTH_PINS=tests/cases/south_pins_swapped.tcl \
+	        FLOORPLAN_DB=$(RESULTS)/4_1_global.odb LEGALIZED=0 > $(WORK)/check_floorplan_fault.log 2>&1; then \
+	    echo "check_floorplan passed a swapped pin list"; exit 1; \
+	elif grep "^FAIL south_order" $(WORK)/check_floorplan_fault.log; then \
+	    echo "check_floorplan failed on the swapped pin list, as it must"; \
+	else \
+	    tail -5 $(WORK)/check_floorplan_fault.log; echo "check_floorplan failed, but not on the pin order"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# One unit alone
+# ----------------------------------------------------------------------------
+
+# make unit UNIT=fusion_layer: synthesis and register-to-register depth
+UNIT ?= fusion_layer
+
+unit:
+	@mkdir -p $(WORK)/units/$(UNIT)
+	RTL_FILES="$(wildcard $(RTL_FILES))" SYNTH_TOP=$(UNIT) SYNTH_OUT=$(WORK)/units/$(UNIT) \
+	    $(YOSYS) -q -l $(WORK)/units/$(UNIT)/synth.log -c flow/synth.tcl > /dev/null
+	UNIT=$(UNIT) UNIT_NETLIST=$(WORK)/units/$(UNIT)/1_synth.v \
+	    $(STA) -no_init -exit scripts/unit_timing.tcl > $(WORK)/units/$(UNIT)/timing.log 2>&1
+	@grep "cells$$\|Chip area" $(WORK)/units/$(UNIT)/synth_stat.txt | tail -2
+	@grep "^UNIT" $(WORK)/units/$(UNIT)/timing.log
+
+clean-flow:
+	rm -rf $(RESULTS)/stamps $(RESULTS)/logs $(RESULTS)/reports $(RESULTS)/*.odb $(RESULTS)/*.v $(WORK)
