@@ -23,7 +23,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export RESULTS
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault unit clean-flow FORCE
+.PHONY: all ci synth floorplan pdn place ci-flow check-floorplan check-floorplan-fault unit clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -138,3 +138,10 @@ unit:
 
 clean-flow:
 	rm -rf $(RESULTS)/stamps $(RESULTS)/logs $(RESULTS)/reports $(RESULTS)/*.odb $(RESULTS)/*.v $(WORK)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh

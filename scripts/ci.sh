@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run at every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+# A step passes on exit 0 and fails on anything else
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# A step that must fail, shown on a bad input
+must_fail() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    return 1
+  fi
+  return 0
+}
+
+# Reference model and its vectors
+step model python3 model/test_model.py
+
+# Four-state run, and the same run failing on an unreset flop
+step xcheck tests/xcheck/run.sh
+step xcheck_fault must_fail xcheck_fault_run tests/xcheck/run.sh --patch tests/cases/xcheck_unreset_busy.patch
+
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+step signoff_function signoff run signoff/girasol_det.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff_function -j 8
+
+# Flow through global placement, with the floorplan check and its bad case
+step flow make ci-flow
+
+# Constraints and taps on the placed database
+step signoff_early signoff run signoff/girasol_det.toml --early build/girasol_det/4_1_global.odb \
+  --out build/ci/signoff_early -j 8
+
+echo
+echo "ci: $passed passed, $failed failed"
+if [[ $failed -ne 0 ]]; then
+  echo "failed:$failures"
+  exit 1
+fi
