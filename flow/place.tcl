@@ -18,6 +18,10 @@ set_layers
 estimate_parasitics -placement
 repair_design
 
+# Setup repair may size up and swap to LVT and SLVT. Its Vt counts are
+# reported below, since giving back SLVT later is the known risk.
+repair_timing -setup -repair_tns 100 -max_utilization 70
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
@@ -37,15 +41,11 @@ check_unconstrained
 
 file mkdir $results/reports
 set report $results/reports/4_place_timing.txt
-sta::redirect_file_begin $report
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
-report_worst_paths 10
-report_failing_starts 8
-sta::redirect_file_end
-report_worst_paths 10
-report_failing_starts 8
+tee -file $report -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_failing_starts 8}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
