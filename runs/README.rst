@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. README.rst
+.. Table of implementation runs
+.. ==========================================================================
+
+====================
+Girasol-DET Run Table
+====================
+
+Each run that decided something is listed below, with its stage, its timing at SS (0.63 V, 100 C,
+5% OCV, 27 ps setup uncertainty, ideal clocks before the clock tree), and its record. Slacks are in ps.
+Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
+
+===  ==========================  =========  ======  =========  ====  ========  ===  ==========  ======  ==============================  =============================
+Run  Stage reached               Commit     WNS     TNS        Hold  Overflow  DRC  Area (um2)  Cells   Vt (RVT / LVT / SLVT)           Record
+===  ==========================  =========  ======  =========  ====  ========  ===  ==========  ======  ==============================  =============================
+01   synthesis, F = 3, 4, 5      6a44c5f    --      --         --    --        --   11,309      48,750  100% RVT                        ``01_fusion_width.rst``
+02   detailed placement          3158465    -242.2  -98,039    --    --        --   --          51,719  --                              ``02_reset_in_datapath.rst``
+03   detailed placement          fd3f169    -109.0  -12,962    --    --        --   --          --      --                              ``03_carry_save_rows.rst``
+04   detailed placement, repair  de6d0ed    -9.6    -72.6      --    --        --   5,763       44,624  90.6% / 9.1% / 0.3%             ``03_carry_save_rows.rst``
+===  ==========================  =========  ======  =========  ====  ========  ===  ==========  ======  ==============================  =============================
+
+Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.
+Run 02 used the flow scripts as they stood before their first commit (``77cf55b``), and
+run 03 used ``flow/place.tcl`` of ``77cf55b`` with the RTL of ``fd3f169``. Hold was not timed in any of
+these runs, since the clock tree is not built.
