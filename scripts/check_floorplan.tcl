@@ -239,6 +239,31 @@ foreach inst [$block getInsts] {
 }
 verdict scan_swap [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 3]"
 
+# The scan inputs and scan_out ports that a net reaches, through the buffers
+# and inverters that repair puts on long or heavily loaded nets
+proc chain_loads {net} {
+    set found {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach out [$net getBTerms] {
+            if {[string match scan_out* [$out getName]]} { lappend found [list port [$out getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend waiting [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Follow each chain from its scan_in port through SI and QN to a scan_out port
 set on_chain [dict create]
 set chain_count 0
@@ -248,18 +273,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops {}
     set ended ""
     while {$net ne "NULL" && [llength $flops] <= [llength $scan_flops]} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} { set next [$iterm getInst] }
-        }
-        if {$next eq ""} {
-            foreach out [$net getBTerms] {
-                if {[string match scan_out* [$out getName]]} { set ended [$out getName] }
-            }
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            set ended "[llength $loads] scan loads after [llength $flops] flops"
             break
         }
-        lappend flops $next
-        set net [[$next findITerm QN] getNet]
+        lassign [lindex $loads 0] kind object
+        if {$kind eq "port"} {
+            set ended $object
+            break
+        }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
     }
     set clocks [lsort -unique [lmap inst $flops { clock_root [$inst findITerm CLK] }]]
     set last [lindex $flops end]

@@ -11,7 +11,7 @@ with six SRAM macros.
 
 ![Placed layout](runs/layout_place.png)
 
-The placed layout above (216 x 108 um; line buffers and zone memories on the north edge, sample and
+The placed layout above (211.68 x 105.84 um; line buffers and zone memories on the north edge, sample and
 LLR pins on the south edge) is from run 04, commit `de6d0ed`.
 
 ## Status
@@ -31,7 +31,7 @@ that made it.
 | Coverage | 90% lines and branches | passed | `signoff run --only coverage`, `a9ec4f5` | met |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run --only mutants`, `724143a` | met |
 | Main clock at SS, 5% OCV | 889 ps, setup slack >= 0 | -9.6 ps placed (TNS -72.6 ps, ideal clocks) | run 04, `de6d0ed` | open |
-| Outline | 2:1 at 53% | 216 x 108 um, 52.4% | run 04 floorplan | met (not frozen) |
+| Outline | 2:1 at 53% | 211.68 x 105.84 um die, 53.4% at the floorplan | run 04 floorplan | met (not frozen) |
 | Cells | about 52,000 (estimate) | 44,624 placed, 48,750 synthesized | runs 01 and 04 | recorded |
 | Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 0.3%, LVT 9.1%, RVT 90.6% after placement | run 04 | open (not signed off) |
 | Static IR drop | 3% per rail | not measured | | open |
