@@ -170,7 +170,7 @@ cycle-level rules and the outcome for a ``zone_load`` from 2 cycles before a ``s
 cycles after it are in the Girasol-DET Interface Specification, section 3.1. The load time is 2 cycles.
 
 After the main reset the active parameters are zero, so every LLR is zero until the first swap. The shadow holds only the
-fields of the record that the layers use (591 bits at F = 4) and has no reset.
+fields of the record that the layers use (671 bits at F = 5) and has no reset.
 
 5.4 Zone memory port
 --------------------

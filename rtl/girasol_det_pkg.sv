@@ -6,7 +6,7 @@
 package girasol_det_pkg;
 
   // Network size
-  localparam int FUSION_WIDTH  = 4;
+  localparam int FUSION_WIDTH  = 5;
   localparam int READERS       = 3;
   localparam int LANES         = 2;
   localparam int L1_CHANNELS   = 2;
