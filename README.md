@@ -3,7 +3,7 @@
 Girasol-DET is the three-reader neural soft detector of a TDMR read channel. In every cycle of its
 1.125 GHz clock it takes two 6-bit samples from each of three readers on adjacent tracks, aligns the
 readers down-track through one line buffer each, runs a three-layer integer network (per-reader
-convolution, cross-reader fusion of width 4, output layer) and emits two 6-bit LLRs, whose signs are
+convolution, cross-reader fusion of width 5, output layer) and emits two 6-bit LLRs, whose signs are
 the hard decisions. Parameters for 64 zones sit in three zone memories and are swapped in at sector
 boundaries without a bubble. Configuration is APB3 on its own clock. The block is written in
 SystemVerilog and implemented on ASAP7 with the project's own Yosys and OpenROAD Tcl flow, placed flat
@@ -11,8 +11,8 @@ with six SRAM macros.
 
 ![Placed layout](runs/layout_place.png)
 
-The placed layout above (211.68 x 105.84 um; line buffers and zone memories on the north edge, sample and
-LLR pins on the south edge) is from run 04, commit `de6d0ed`.
+The placed layout above (220.32 x 110.16 um; line buffers and zone memories on the north edge, sample and
+LLR pins on the south edge) is from run 05, commit `2f172b1`.
 
 ## Status
 
@@ -25,15 +25,15 @@ that made it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bit-exact against the model, sustained workload | every LLR | every LLR of 11 runs | `signoff run --only bench`, `724143a` | met (RTL) |
-| Throughput | 2.0 LLRs per cycle | 2.000 | bench `workload`, `724143a` | met (RTL) |
-| Latency | at most 14 cycles | 13 | bench `workload`, `724143a` | met (RTL) |
-| Coverage | 90% lines and branches | passed | `signoff run --only coverage`, `a9ec4f5` | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run --only mutants`, `724143a` | met |
-| Main clock at SS, 5% OCV | 889 ps, setup slack >= 0 | -9.6 ps placed (TNS -72.6 ps, ideal clocks) | run 04, `de6d0ed` | open |
-| Outline | 2:1 at 53% | 211.68 x 105.84 um die, 53.4% at the floorplan | run 04 floorplan | met (not frozen) |
-| Cells | about 52,000 (estimate) | 44,624 placed, 48,750 synthesized | runs 01 and 04 | recorded |
-| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 0.3%, LVT 9.1%, RVT 90.6% after placement | run 04 | open (not signed off) |
+| Bit-exact against the model, sustained workload | every LLR | every LLR of 11 runs | `signoff run --only bench`, `2f172b1` | met (RTL) |
+| Throughput | 2.0 LLRs per cycle | 2.000 | bench `workload`, `2f172b1` | met (RTL) |
+| Latency | at most 14 cycles | 13 | bench `workload`, `2f172b1` | met (RTL) |
+| Coverage | 90% lines and branches | passed | `signoff run --only coverage`, `2f172b1` | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run --only mutants`, `2f172b1` | met |
+| Main clock at SS, 5% OCV | 889 ps, setup slack >= 0 | -13.8 ps placed (TNS -135.1 ps, ideal clocks) | run 05, `2f172b1` | open |
+| Outline | 2:1 at 53% | 220.32 x 110.16 um die, 52.3% at the floorplan | run 05 floorplan | met (not frozen) |
+| Cells | about 52,000 (estimate) | 50,853 placed, 52,073 synthesized | run 05 | recorded |
+| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 0.3%, LVT 9.7%, RVT 90.0% after placement | run 05 | open (not signed off) |
 | Static IR drop | 3% per rail | not measured | | open |
 | Hold at FF, sign-off | all checks | not run | | open |
 
