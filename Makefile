@@ -88,6 +88,30 @@ $(RESULTS)/4_place.odb: $(STAMPS)/place.sum
 	    || { tail -30 $(LOGS)/4_place.log; exit 1; }
 	@sed -n '/^CELLS/,$$p' $(LOGS)/4_place.log
 
+# Clock tree and global routing
+INPUTS_cts    = $(RESULTS)/4_place.odb flow/settings.tcl flow/common.tcl flow/cts.tcl \
+                constraints/func.sdc constraints/common.sdc
+INPUTS_groute = $(RESULTS)/5_cts.odb flow/settings.tcl flow/common.tcl flow/groute.tcl \
+                constraints/func.sdc constraints/common.sdc
+
+$(STAMPS)/cts.sum:    $(RESULTS)/4_place.odb
+$(STAMPS)/groute.sum: $(RESULTS)/5_cts.odb
+
+.PHONY: cts groute
+cts:    $(RESULTS)/5_cts.odb
+groute: $(RESULTS)/5_1_groute.odb
+
+$(RESULTS)/5_cts.odb: $(STAMPS)/cts.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
+	    || { tail -30 $(LOGS)/5_cts.log; exit 1; }
+	@grep "^MEMORY CLOCK" $(LOGS)/5_cts.log
+	@sed -n '/^CELLS/,/^$$/p' $(LOGS)/5_cts.log
+
+$(RESULTS)/5_1_groute.odb: $(STAMPS)/groute.sum
+	$(TIMED) $(OPENROAD) -no_init -exit flow/groute.tcl > $(LOGS)/5_1_groute.log 2>&1 \
+	    || { tail -30 $(LOGS)/5_1_groute.log; exit 1; }
+	@grep "^CHECK" $(LOGS)/5_1_groute.log
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

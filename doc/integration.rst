@@ -3,9 +3,9 @@
 .. Notes for chip integration
 .. ==========================================================================
 
-==============================
+=============================
 Girasol-DET Integration Notes
-==============================
+=============================
 
 Girasol-DET is one of two detectors of the read channel SoC, one per actuator. It is a hard block with
 its own power grid up to M9, placed flat, with six SRAM macros inside. This document gives what the

@@ -3,9 +3,9 @@
 .. Ports, registers and zone memory map
 .. ==========================================================================
 
-==================================
+===================================
 Girasol-DET Interface Specification
-==================================
+===================================
 
 Girasol-DET is seen from outside through four interfaces: the sample bus and the LLR bus on the south
 edge, the zone strobes and the APB3 slave on the west edge, and the scan ports. This document gives what

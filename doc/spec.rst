@@ -3,9 +3,9 @@
 .. Girasol-DET design specification
 .. ==========================================================================
 
-===============================
+================================
 Girasol-DET Design Specification
-===============================
+================================
 
 Girasol-DET is a three-reader neural soft detector for a TDMR read channel. In every cycle of ``clk``
 with ``smp_valid`` high it takes two 6-bit signed samples from each of three readers on adjacent
@@ -33,13 +33,13 @@ pair of a sector down the pipeline.
 Weights are 8-bit and biases 16-bit two's complement, and shifts are 5-bit unsigned (0 to 31). Every sum
 is exact. The three layers compute the following.
 
-=========  =========================================================================  ==============
-Layer      Output at position n                                                       Range
-=========  =========================================================================  ==============
-1          a1[r][c][n] = Q8( sum over k = 0..2 of w1[r][c][k] x_r[n-k] + b1[r][c], s1 )  0 to 127
-2          h[j][n] = Q8( sum over r, c of w2[j][r][c] a1[r][c][n] + b2[j], s2 )        0 to 127
-3          llr[n] = Q6( sum over j, k = 0..1 of w3[j][k] h[j][n-k] + b3, s3 )          -32 to 31
-=========  =========================================================================  ==============
+=====  ============================================================================  =========
+Layer  Output at position n                                                          Range
+=====  ============================================================================  =========
+1      a1[r][c][n] = Q8( sum over k = 0..2 of w1[r][c][k] x_r[n-k] + b1[r][c], s1 )  0 to 127
+2      h[j][n] = Q8( sum over r, c of w2[j][r][c] a1[r][c][n] + b2[j], s2 )          0 to 127
+3      llr[n] = Q6( sum over j, k = 0..1 of w3[j][k] h[j][n-k] + b3, s3 )            -32 to 31
+=====  ============================================================================  =========
 
 Here c = 0 to 1 and j = 0 to F-1. Taps look back only. A tap before the first position after the main
 reset reads zero.

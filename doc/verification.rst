@@ -3,9 +3,9 @@
 .. Top-level testbench runs and the four-state run
 .. ==========================================================================
 
-=========================
+========================
 Girasol-DET Verification
-=========================
+========================
 
 The design is verified at its top level, ``girasol_det``, by one self-checking testbench,
 ``tb/girasol_det_tb.sv``, which was written from the Girasol-DET Design Specification and the

@@ -3,9 +3,9 @@
 .. First synthesis at three fusion widths
 .. ==========================================================================
 
-=====================================
+=======================================
 Run 01: Fusion width at first synthesis
-=====================================
+=======================================
 
 The fusion width F sets the size of the block, and the plan accepts 3 to 5. The full RTL of commit
 ``6a44c5f`` was synthesized three times with ``flow/synth.tcl`` (RVT cells, flat), changing only

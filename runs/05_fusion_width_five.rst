@@ -3,9 +3,9 @@
 .. Fusion width set to 5 on the timed RTL
 .. ==========================================================================
 
-=============================================
+==============================================
 Run 05: Fusion width set to 5 on the timed RTL
-=============================================
+==============================================
 
 Run 01 kept F = 4, whose 48,750 cells came nearest the estimate of 52,000 on the first RTL. The
 timing work of runs 02 to 04 then shrank the netlist: at F = 4 synthesis gave 46,141 cells (40,561

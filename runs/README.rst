@@ -3,9 +3,9 @@
 .. Table of implementation runs
 .. ==========================================================================
 
-====================
+=====================
 Girasol-DET Run Table
-====================
+=====================
 
 Each run that decided something is listed below, with its stage, its timing at SS (0.63 V, 100 C,
 5% OCV, 27 ps setup uncertainty, ideal clocks before the clock tree), and its record. Slacks are in ps.
@@ -18,7 +18,8 @@ Run  Stage reached               Commit     WNS     TNS        Hold  Overflow  D
 02   detailed placement          3158465    -242.2  -98,039    --    --        --   --          51,719  --                              ``02_reset_in_datapath.rst``
 03   detailed placement          fd3f169    -109.0  -12,962    --    --        --   --          --      --                              ``03_carry_save_rows.rst``
 04   detailed placement, repair  de6d0ed    -9.6    -72.6      --    --        --   5,763       44,624  90.6% / 9.1% / 0.3%             ``03_carry_save_rows.rst``
-05   detailed placement, F = 5   2f172b1   -13.8   -135.1     --    --        --   6,549       50,853  90.0% / 9.7% / 0.3%             ``05_fusion_width_five.rst``
+05   detailed placement, F = 5   2f172b1    -13.8   -135.1     --    --        --   6,549       50,853  90.0% / 9.7% / 0.3%             ``05_fusion_width_five.rst``
+06   global route (F = 4)        de6d0ed    -82.2   -8,377     +1.2  0         --   --          46,348  89.8% / 8.9% / 1.3%             ``06_clock_tree_groute.rst``
 ===  ==========================  =========  ======  =========  ====  ========  ===  ==========  ======  ==============================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

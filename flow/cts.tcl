@@ -1,0 +1,200 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, post-tree timing repair and reports
+# ============================================================================
+
+source flow/common.tcl
+set_thread_count 4
+
+read_physical
+read_timing
+read_db $results/4_place.odb
+read_constraints_checked $results/logs/5_cts_sdc.log
+set_layers
+
+# ----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# Left on their net, the six memories would get a macro tree of their own,
+# balanced apart from the registers that feed them. Their clock pins are
+# taken off here and hung on the register tree once it is built.
+set memory_clocks {}
+foreach master $macro_masters {
+    foreach inst [macro_insts $master] {
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} { error "[$inst getName]/clk is on no net" }
+        lappend memory_clocks [list $pin [$net getName]]
+        $pin disconnect
+    }
+}
+if {[llength $memory_clocks] != 6} {
+    error "expected 6 memory clock pins, found [llength $memory_clocks]"
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The clock is routed on M4 to M7, and M5 (19 ohm/um) is the middle of that
+# stack. The platform's single clock value (51 ohm/um) is above every layer
+# the clock may use, and would make the tree builder buffer long trunks more
+# than the routed tree needs.
+set clock_layer M5
+set_wire_rc -clock -layer $clock_layer
+
+set clock_buffers [lmap drive {4 8 12} { string cat BUFx${drive}_ASAP7_75t_R }]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
+    -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Nets of the tree below a clock net that drive registers directly. A net
+# that feeds only clock gates sits a few levels above the registers, so it is
+# no leaf here, and the gated branches are not followed.
+proc leaf_nets {net} {
+    set leaves {}
+    set is_leaf 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUFx*_ASAP7_75t_* $master] || [string match CLKBUF* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$out getNet]]
+                }
+            }
+        } elseif {![string match ICG* $master]} {
+            set is_leaf 1
+        }
+    }
+    if {$is_leaf} { lappend leaves $net }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return $pin }
+    }
+    return NULL
+}
+
+# Each memory gets a buffer of its own beside its clock pin, driven from the
+# net above the nearest leaf buffer, so that it sees the insertion delay of
+# that leaf. Hung on the leaf net itself, a memory 57 um away loaded the leaf
+# to a 194 ps slew and was clocked 89 ps after the register mean.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set leaves_of [dict create]
+foreach entry $memory_clocks {
+    set root [lindex $entry 1]
+    if {![dict exists $leaves_of $root]} {
+        dict set leaves_of $root [leaf_nets [$block findNet $root]]
+    }
+}
+
+set memory_index 0
+foreach entry $memory_clocks {
+    lassign $entry pin root
+    set leaves [dict get $leaves_of $root]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+            set best_driver $driver
+        }
+    }
+    if {$best eq ""} { error "no leaf of $root for [[$pin getInst] getName]" }
+
+    set leaf_buffer [$best_driver getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$memory_index]
+    set net [odb::dbNet_create $block clknet_memory_$memory_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x - 3 * $microns}] $y
+    $buffer setPlacementStatus PLACED
+    incr memory_index
+
+    puts [format "MEMORY CLOCK %-48s by %s on %-24s beside %s, %.1f um" [[$pin getInst] getName] \
+        [$buffer getName] [$parent getName] [$leaf_buffer getName] [expr {double($best_distance) / $microns}]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets are taken from the mean register arrival only once the tree is
+# marked built, so the SDC is read again. Reading it sources the platform's
+# RC values, which reset the clock wire value chosen above.
+set ::clock_tree_built 1
+read_constraints_checked $results/logs/5_cts_sdc_tree.log
+set_wire_rc -clock -layer $clock_layer
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 70
+
+# Hold is repaired here at SS alone, where the data paths are slowest, and
+# the fast corner is not loaded. The 20 ps margin on top of the 8 ps hold
+# uncertainty is kept for the fast corner and for routed parasitics.
+set hold_margin 20
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Reports at SS
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_unconstrained
+
+file mkdir $results/reports
+set report $results/reports/5_cts_timing.txt
+tee -file $report -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -digits 1}
+tee -file $report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $report -append -quiet {report_tns -min -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_failing_starts 8}
+
+set report $results/reports/5_cts_clock.txt
+tee -file $report {report_clock_skew -setup -digits 1}
+tee -file $report -append {report_clock_skew -hold -digits 1}
+tee -file $report -append {report_clock_latency -digits 1}
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+report_cells "clock tree" $results/reports/5_cts_cells.txt
+
+write_db $results/5_cts.odb
