@@ -16,9 +16,11 @@ LLR pins on the south edge) is from run 05, commit `2f172b1`.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are in place. The design
-is **not signed off**: the clock tree, routing and the full sign-off run have not been made yet, and
-placed timing at SS misses 889 ps by the figure below. The RTL is not frozen.
+The RTL, the reference model, the testbench and the flow through placement are in place, and first
+clock-tree and global-route stages have run on the earlier F = 4 placement (run 06). The design is
+**not signed off**: detailed routing, the GDS and the full sign-off run have not been made yet,
+placed timing at SS misses 889 ps by the figure below, and setup on global-route parasitics missed by
+82 ps in run 06. The RTL is not frozen, so the outline is not fixed yet.
 
 The targets against the measured results are given below. Each figure names the run and the commit
 that made it.
@@ -73,6 +75,7 @@ flow through global placement with the floorplan check and its fault case (`make
 ## Flow
 
 `make place` runs synthesis, floorplan, power grid, global placement with scan stitching, and
-detailed placement with repair, each saving a database under `build/girasol_det/`. A stage runs again
-only when the content of one of its inputs changes. OpenROAD runs with 8 threads. The clock tree,
-routing, Vt recovery, finishing and hand-off stages are not written yet.
+detailed placement with repair, each saving a database under `build/girasol_det/`; `make cts` and
+`make groute` add the clock tree and global routing. A stage runs again only when the content of one
+of its inputs changes. OpenROAD runs with 8 threads (4 in the tree and routing stages). Detailed
+routing, Vt recovery, finishing, hand-off views and `make signoff` are not written yet.
