@@ -42,7 +42,8 @@ effect may have written the memory, so software rewrites that word after a main 
 4. Hand-off views
 =================
 
-``make handoff`` writes the views that integration reads into ``build/girasol_det/handoff``: the GDS, the
-LEF abstract, Liberty timing models at SS and FF (each written in a session with one corner loaded), the
-final netlist, SPEF and the SDC of each mode. The SRAM views are the kit's fakeram abstracts, whose
-timing is typical only, so every figure that depends on them is an estimate.
+The hand-off views are the GDS, the LEF abstract, Liberty timing models at SS and FF (each written
+in a session with one corner loaded), the final netlist, SPEF and the SDC of each mode. They are
+written by the finishing stage of the flow, which does not exist yet, so no view is available at
+present. The SRAM views are the kit's fakeram abstracts, whose timing is typical only, so every figure
+that depends on them is an estimate.
