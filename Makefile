@@ -91,9 +91,9 @@ $(RESULTS)/4_place.odb: $(STAMPS)/place.sum
 
 # Clock tree and global routing
 INPUTS_cts    = $(RESULTS)/4_place.odb flow/settings.tcl flow/common.tcl flow/corners.tcl flow/cts.tcl scripts/port_skew.tcl \
-                constraints/func.sdc constraints/common.sdc constraints/flow.sdc
+                flow/scan.tcl scripts/hold_buffers.tcl constraints/func.sdc constraints/common.sdc constraints/flow.sdc
 INPUTS_groute = $(RESULTS)/5_cts.odb flow/settings.tcl flow/common.tcl flow/corners.tcl flow/groute.tcl scripts/port_skew.tcl \
-                constraints/func.sdc constraints/common.sdc constraints/flow.sdc
+                flow/scan.tcl scripts/hold_buffers.tcl constraints/func.sdc constraints/common.sdc constraints/flow.sdc
 
 $(STAMPS)/cts.sum:    $(RESULTS)/4_place.odb
 $(STAMPS)/groute.sum: $(RESULTS)/5_cts.odb
@@ -107,11 +107,17 @@ $(RESULTS)/5_cts.odb: $(STAMPS)/cts.sum
 	    || { tail -30 $(LOGS)/5_cts.log; exit 1; }
 	@grep "^MEMORY CLOCK" $(LOGS)/5_cts.log
 	@sed -n '/^CELLS/,/^$$/p' $(LOGS)/5_cts.log
+	HOLD_DB=$@ $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(LOGS)/5_cts_hold.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_cts_hold.log; exit 1; }
+	@grep "^HOLD" $(LOGS)/5_cts_hold.log | tee $(RESULTS)/reports/5_cts_hold_buffers.txt | head -9
 
 $(RESULTS)/5_1_groute.odb: $(STAMPS)/groute.sum
 	$(TIMED) $(OPENROAD) -no_init -exit flow/groute.tcl > $(LOGS)/5_1_groute.log 2>&1 \
 	    || { tail -30 $(LOGS)/5_1_groute.log; exit 1; }
 	@grep "^CHECK" $(LOGS)/5_1_groute.log
+	HOLD_DB=$@ $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl > $(LOGS)/5_1_groute_hold.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_1_groute_hold.log; exit 1; }
+	@grep "^HOLD" $(LOGS)/5_1_groute_hold.log | tee $(RESULTS)/reports/5_1_groute_hold_buffers.txt | head -9
 
 # Detailed routing, Vt recovery, footprint-neutral ECO, filler and the final views
 INPUTS_route  = $(RESULTS)/5_1_groute.odb flow/settings.tcl flow/common.tcl flow/droute.tcl
@@ -217,7 +223,8 @@ check-floorplan-fault: $(RESULTS)/4_1_global.odb
 # RECORD=1 renews runs/signoff.csv.
 .PHONY: signoff vt-count
 signoff: $(RESULTS)/6_final.gds
-	RECORD=$(RECORD) scripts/signoff.sh
+	RECORD=$(RECORD) scripts/signoff.sh; status=$$?; \
+	    $(MAKE) --no-print-directory layout LAYOUT_PNG=$(RESULTS)/layout_final.png; exit $$status
 
 vt-count: $(RESULTS)/6_final.odb
 	$(PYTHON) scripts/vt_count.py $(RESULTS)/6_final.v
@@ -247,3 +254,16 @@ clean-flow:
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# Cells coloured by unit, with the placement of each unit printed.
+# LAYOUT_ODB and LAYOUT_PNG pick another database and picture.
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+LAYOUT_PNG ?= $(RESULTS)/layout_final.png
+
+.PHONY: layout
+layout: $(LAYOUT_ODB)
+	$(OPENROAD) -python -no_init scripts/layout_png.py $(LAYOUT_ODB) $(LAYOUT_PNG)

@@ -65,7 +65,8 @@
       "+test=reset_both",
       "+test=reset_main +seed=2",
       "+test=reset_apb +seed=3",
-      "+test=reset_both +seed=4"
+      "+test=reset_both +seed=4",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,8 @@ source constraints/func.sdc
 
 # Placement and clock-tree repair run with scan_en and test_mode free, so that
 # the scan enable gets a buffer tree and the shift paths through the scan
-# inputs get hold repair. Sign-off holds both by case analysis in each mode.
+# inputs get hold repair. Sign-off holds test_mode by case analysis in each
+# mode, and scan_en in the functional mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]

@@ -16,9 +16,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift: every flop takes its scan input, the clock gates are open and both
-# resets come straight from their pins
-set_case_analysis 1 [get_ports scan_en]
+# Shift: the clock gates are open and both resets come straight from their
+# pins. The scan enable is left free, so that its buffer tree and both the D
+# and the scan-input paths of every flop are timed at the shift clock, as a
+# stuck-at capture between shifts needs.
 set_case_analysis 1 [get_ports test_mode]
 
 # Both resets are held inactive while the chains shift, since with the
@@ -40,6 +41,16 @@ set_input_delay {*}$outside -max 445 [get_ports {sector_start zone_load zone_id*
 set_input_delay {*}$outside -min 0   [get_ports {sector_start zone_load zone_id*}]
 set_output_delay {*}$outside -max 355 [get_ports {llr_*}]
 set_output_delay {*}$outside -min 0   [get_ports {llr_*}]
+
+# The scan enable is budgeted at the main clock, like the functional inputs
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
+
+# Chain 7's flops on pclk take the same scan enable. The tester sets it once
+# for both clocks, half a shift period ahead of their edges, so its tree to
+# them is bounded by 5 ns, not by the APB crossing's one main period (the
+# tree alone takes 680 ps there at SS).
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Chains 0 to 6
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -151,7 +151,7 @@ transfer starts at the first ``pclk`` edge at which ``apb_psel`` is high and the
 in the cycle in which ``apb_pready`` is high. ``apb_pready`` is high for exactly one cycle per transfer,
 at most 6 ``pclk`` cycles after the setup phase when ``clk`` runs at 889 ps. ``apb_prdata`` carries read
 data only in that cycle of a read without error and is zero otherwise. ``apb_pslverr`` is high only in the
-``apb_pready`` cycle of a failed transfer, which has no effect.
+``apb_pready`` cycle of a failed transfer, which has no effect apart from the cases of section 5.1.
 
 4.1 Address map
 ---------------
@@ -293,6 +293,40 @@ A transfer in flight when ``rst_n`` takes effect ends in one of two ways. If the
 already answered it, it ends without error and has taken effect. Otherwise it ends with ``apb_pslverr``,
 at the latest 4 ``pclk`` periods after the reset took effect, and has no effect on the registers; a zone
 write among these may already have written the memory. Software rewrites that word after the reset.
+
+5.1 Transfers at the end of the main reset
+------------------------------------------
+
+The slave learns the state of the main reset through a two-flop synchronizer of its own, which
+``presetn`` clears to "not in reset". After ``presetn`` the slave therefore acts on a main reset that is
+still in effect only from the fifth ``pclk`` edge at which ``presetn`` is high, and a transfer set up
+at either of the first two edges that the table above allows can meet the end of ``rst_n`` before the
+slave has seen the main reset. This happens when both resets are applied and ``presetn`` is
+released first.
+
+The outcome of a transfer set up at ``pclk`` edge P0, the third or the fourth edge at which ``presetn``
+is high, is given in the table below by the time at which ``rst_n`` rises. P0 + n is the n-th ``pclk``
+edge after P0, at which the master samples ``apb_pready`` high.
+
+==================================  =================================  =================================
+``rst_n``                           P0 is the third edge               P0 is the fourth edge
+==================================  =================================  =================================
+Rose 4 or more ``clk`` periods      Completes as any other transfer    Completes as any other transfer
+before the third edge
+Low at P0 and at the first          Ends at P0 + 3 with                Ends at P0 + 2 with
+``clk`` edge after P0               ``apb_pslverr``, no effect         ``apb_pslverr``, no effect
+Rises between these times           Either of the above, or ends with  Either of the above, or ends with
+                                    ``apb_pslverr`` and has taken      ``apb_pslverr`` and has taken
+                                    effect                             effect
+==================================  =================================  =================================
+
+In the second row the request reaches the ``clk`` side while it is in reset, or shows there high
+first after the reset has ended, and is then ignored (Girasol-DET Design Specification, section 6.2).
+The transfer has no effect, whenever ``rst_n`` rises after that ``clk`` edge. In the third row the ``clk`` side
+can perform the transfer after its own reset has ended, while the slave, which has meanwhile seen the
+reset, still ends it with ``apb_pslverr``. Software that releases ``presetn`` before ``rst_n`` should
+therefore wait for the first transfer that the table above accepts after ``rst_n``, or treat a write
+that failed in this window as unknown and repeat it.
 
 6. Scan
 =======

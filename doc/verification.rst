@@ -99,70 +99,88 @@ because the request rises by P1 and is shown by the third ``clk`` edge after it.
 pulse may also end before the ``clk`` side has seen the request, which then performs it as a new
 transfer, so ``OFFSET2`` may read either value there.
 
+The ``reset_release`` run applies both resets together at their minimum lengths and releases
+``presetn`` first. A write, to ``OFFSET0`` or to a zone word, is set up at the first or the second
+``pclk`` edge that ``presetn`` allows, and ``rst_n`` rises half a ``clk`` period after one of the ``clk``
+edges around that setup edge. For the first edge the rise is swept from the sixth ``clk`` edge before
+it to the 24th after it, and for the second edge from the 17th before to the 12th after. Each point is
+judged by the rows of the Interface Specification, section 5.1, and the register or word is read back
+at the first transfer that ``rst_n`` allows. In the third row only a write that ends without error is
+judged, and it must have taken effect.
+
 2. Runs
 =======
 
 The runs are selected by plusargs and are listed in the table below, with the findings of the design
 review that each covers (R1 to R10 from the plan review, S1 and S2 from the second review).
 
-==============  ======================================================================  ==============
-Run             Coverage                                                                Findings
-==============  ======================================================================  ==============
-``workload``    The sustained workload case: six sectors with a zone switch at each,    R1, R10
-                zones that differ in every weight, bias and shift, every LLR
-                compared. Prints ``llrs_per_cycle``, ``latency_cycles`` and the stream
-                window (``stream_start_ns``, ``stream_end_ns``).
-``gaps``        The gaps case: ``smp_valid`` gaps with random data and strobes in the   R10
-                gaps, offsets committed and a zone rewritten during the stream. Prints
-                ``gaps_llrs_per_cycle``, which must be below 2.0.
-``offsets``     Cases ``offsets_a`` to ``offsets_e``, each after both resets: offsets   R3
-                (10, 47, 610) and (0, 37, 600) must give identical LLR streams, and
-                (4, 6, 8), (1,024, 1,024, 1,024) and (0, 1,024, 1,024) keep the
-                latency at 13. Then the offset_phases case, six sectors whose sets
-                are committed during the stream and give every reader a buffered
-                delay (8 to 1,024) at each phase of a four-sample word. Prints
-                ``offsets_latency_cycles``.
-``zone_sweep``  The zone_sweep case: ``zone_load`` from 2 cycles before to 12 cycles    R1, R2, R4
-                after a ``sector_start``, with and without gaps, zones differing only
-                in b1, s2 or b3, and the switch with llr[n0] = 0, llr[n0+1] = 31.
-``apb``         Reset values; register read-back; ``apb_paddr[1:0]`` ignored; every     R5, S1
-                error of Interface section 4 (unmapped addresses, including those one
-                address bit from a register or zone word, macro 3, writes to ID,
-                STATUS and DELAYn, offsets above 1,024) with no effect and zero read
-                data; every zone and macro written and read back; a word write
-                keeping its row; COMMIT, STATUS and DELAYn through commits, a later
-                commit, a staged write after a commit and ``sector_start`` with and
-                without ``smp_valid``; a commit against one ``sector_start`` at each
-                clk edge from 1 to 20 after its setup edge; loads kept behind a
-                token, a ``sector_start`` while one is kept, and a second load up to
-                12 edges after the launch; ``zone_load`` on each clk edge from 3
-                before to 34 after the setup edge of a zone write, loading another
-                zone or the written one, judged by read-back and by a swap 4 edges
-                after the ``zone_load``; ``zone_load`` held high for 1,000 cycles
-                during zone writes; back-to-back swaps; then the mixed_commit case.
-``reset_main``  ``rst_n`` at its minimum length: alone in random traffic from a random  S2
-                state, with a read started while it is in effect (``apb_pslverr``);
-                in the setup, first access and later access cycle of a register
-                write, a read and a zone write; in each ``clk`` cycle from 3 before
-                the setup edge to the end of a zone write, with the word read back
-                old or new and its neighbour unchanged. After each: a pair and a zone
-                load at the third edge, the first APB access allowed, a swap, and
-                the registers at their reset values. Then a two-edge ``rst_n`` pulse
-                in each clk cycle of an ``OFFSET2`` write, and the reset_base case.
-``reset_apb``   ``presetn`` at its minimum length while the workload stream runs and    R5
-                is compared in full: alone, and in each phase of a register write, a
-                write to ID, a zone read and a zone write, each followed by an access
-                at the third ``pclk`` edge, which must get its own response. Then a
-                zone write held back by a held ``zone_load`` and cut by ``presetn``,
-                and a write at the first allowed edge, both taking effect.
-``reset_both``  Both resets at their minimum lengths in random traffic with a zone      S2
-                write in flight: together, ``presetn`` first and ``rst_n`` within it,
-                and the reverse. Then both together and the reset_base case.
-==============  ======================================================================  ==============
+=================  ======================================================================  ==============
+Run                Coverage                                                                Findings
+=================  ======================================================================  ==============
+``workload``       The sustained workload case: six sectors with a zone switch at each,    R1, R10
+                   zones that differ in every weight, bias and shift, every LLR
+                   compared. Prints ``llrs_per_cycle``, ``latency_cycles`` and the stream
+                   window (``stream_start_ns``, ``stream_end_ns``).
+``gaps``           The gaps case: ``smp_valid`` gaps with random data and strobes in the   R10
+                   gaps, offsets committed and a zone rewritten during the stream. Prints
+                   ``gaps_llrs_per_cycle``, which must be below 2.0.
+``offsets``        Cases ``offsets_a`` to ``offsets_e``, each after both resets: offsets   R3
+                   (10, 47, 610) and (0, 37, 600) must give identical LLR streams, and
+                   (4, 6, 8), (1,024, 1,024, 1,024) and (0, 1,024, 1,024) keep the
+                   latency at 13. Then the offset_phases case, six sectors whose sets
+                   are committed during the stream and give every reader a buffered
+                   delay (8 to 1,024) at each phase of a four-sample word. Prints
+                   ``offsets_latency_cycles``.
+``zone_sweep``     The zone_sweep case: ``zone_load`` from 2 cycles before to 12 cycles    R1, R2, R4
+                   after a ``sector_start``, with and without gaps, zones differing only
+                   in b1, s2 or b3, and the switch with llr[n0] = 0, llr[n0+1] = 31.
+``apb``            Reset values; register read-back; ``apb_paddr[1:0]`` ignored; every     R5, S1
+                   error of Interface section 4 (unmapped addresses, including those one
+                   address bit from a register or zone word, macro 3, writes to ID,
+                   STATUS and DELAYn, offsets above 1,024) with no effect and zero read
+                   data; every zone and macro written and read back; a word write
+                   keeping its row; COMMIT, STATUS and DELAYn through commits, a later
+                   commit, a staged write after a commit and ``sector_start`` with and
+                   without ``smp_valid``; a commit against one ``sector_start`` at each
+                   clk edge from 1 to 20 after its setup edge; loads kept behind a
+                   token, a ``sector_start`` while one is kept, and a second load up to
+                   12 edges after the launch; ``zone_load`` on each clk edge from 3
+                   before to 34 after the setup edge of a zone write, loading another
+                   zone or the written one, judged by read-back and by a swap 4 edges
+                   after the ``zone_load``; ``zone_load`` held high for 1,000 cycles
+                   during zone writes; back-to-back swaps; then the mixed_commit case.
+``reset_main``     ``rst_n`` at its minimum length: alone in random traffic from a random  S2
+                   state, with a read started while it is in effect (``apb_pslverr``);
+                   in the setup, first access and later access cycle of a register
+                   write, a read and a zone write; in each ``clk`` cycle from 3 before
+                   the setup edge to the end of a zone write, with the word read back
+                   old or new and its neighbour unchanged. After each: a pair and a zone
+                   load at the third edge, the first APB access allowed, a swap, and
+                   the registers at their reset values. Then a two-edge ``rst_n`` pulse
+                   in each clk cycle of an ``OFFSET2`` write, and the reset_base case.
+``reset_apb``      ``presetn`` at its minimum length while the workload stream runs and    R5
+                   is compared in full: alone, and in each phase of a register write, a
+                   write to ID, a zone read and a zone write, each followed by an access
+                   at the third ``pclk`` edge, which must get its own response. Then a
+                   zone write held back by a held ``zone_load`` and cut by ``presetn``,
+                   and a write at the first allowed edge, both taking effect.
+``reset_both``     Both resets at their minimum lengths in random traffic with a zone      S2
+                   write in flight: together, ``presetn`` first and ``rst_n`` within it,
+                   and the reverse. Then both together and the reset_base case.
+``reset_release``  Both resets at their minimum lengths with ``presetn`` released first,
+                   and a write at the first or second edge allowed after it while
+                   ``rst_n`` rises at each ``clk`` edge around the setup edge
+                   (Interface Specification, section 5.1). Then the registers at their
+                   reset values and a swap.
+=================  ======================================================================  ==============
 
 The workload's in-stream register reads are left out of ``reset_apb``, whose APB port is busy with the
 ``presetn`` events. ``+seed=N`` (default 1) moves every random reset time, random datum and the random
 traffic, and ``reset_main``, ``reset_apb`` and ``reset_both`` are also run with seeds 2, 3 and 4.
+Those eleven runs are the bench's list in ``design.json``, which the sign-off command runs in its
+bench, coverage and mutant checks. ``reset_release`` is given to the command as an extra bench of the
+same testbench in its configuration, so it runs in the coverage and mutant checks but not in the bench
+check, and it does not count toward the mutant figure of a release.
 
 3. Four-state run
 =================
@@ -198,7 +216,8 @@ The items below are not checked by these runs.
   or not.
 * The specification does not give the ``pclk`` edge at which a transfer's request rises. A request
   that rises one ``pclk`` cycle later than in this RTL, for instance on the first transfer after
-  ``presetn``, still lets the transfer end within the 6-cycle bound and is not seen.
+  ``presetn``, still lets the transfer end within the 6-cycle bound and is not seen, unless ``rst_n``
+  ends during that transfer as in the ``reset_release`` run.
 * ``STATUS.LOAD_BUSY`` and ``SWAP_BUSY`` are checked only while they are held up by strobes on every
   cycle, because a single load or token ends before an APB read can land.
 
@@ -224,6 +243,7 @@ Run                         CPU (s)   Figures
 ``reset_main +seed=2``      1.2
 ``reset_apb +seed=3``       0.7
 ``reset_both +seed=4``      0.6
+``reset_release``           0.5
 ==========================  ========  ==================================================================
 
 In the ``rst_n`` sweep across a zone write, the 12 resets that took effect up to 8 ``clk`` cycles
@@ -238,9 +258,22 @@ and the 27 later ones came after the ``clk`` side had answered it, so it ended w
 1.3 ns, also pass. The four-state run passes on the RTL and fails on the patch. Gate-level runs are made
 by the sign-off command and were not run here.
 
+In ``reset_release`` at 889 ps, every write judged by the second row of the Interface Specification,
+section 5.1, ended with ``apb_pslverr`` at P0 + 3 (24 rises, first edge) or P0 + 2 (12 rises, second
+edge) and left the register or word unchanged. Among the rises of the third row, the write at the
+first edge ended with ``apb_pslverr`` and took effect for the one rise in the ``clk`` cycle before P0,
+and the write at the second edge did so for the 12 rises from the ``clk`` cycle before the first edge
+to the one before P0. The run also passes at 0.8, 1.0 and 1.3 ns.
+
 The mutant check of the sign-off command (``signoff run signoff/girasol_det.toml --only mutants``)
-catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic. The survivor
-inverts the reset value of the synchronizer that brings the main reset state to the ``pclk`` side. It
-delays the request of a transfer whose setup edge is the first one allowed after ``presetn`` by one
-``pclk`` cycle, so that transfer ends after 5 ``pclk`` cycles instead of 4, which section 4 leaves
-unseen.
+catches all 30 mutants drawn over all modules and all 20 drawn in control logic, one of them set aside
+by the command's rule and redrawn. The eleven runs of ``design.json`` alone catch 29 of the 30, and
+that is the figure that binds at a release until ``reset_release`` joins that list. The mutant that
+only ``reset_release`` catches inverts the reset value of the output flip-flop of the synchronizer that
+brings the main reset state to the ``pclk`` side. The slave then holds back by one ``pclk`` cycle the
+request of a transfer set up at the first edge allowed after ``presetn``. With ``rst_n`` still low at
+that edge, the ``clk`` side has left its reset by the time the request reaches it, so it performs a
+write that the slave ends with ``apb_pslverr``, against the second row of the Interface Specification,
+section 5.1. At 889 ps the run fails at the rises from the first to the tenth ``clk`` edge after the
+setup edge, where it stops on its tenth failed check. With the same change made by hand to a copy of
+the RTL, it fails at the first 9 rises at 1.0 ns and the first 6 at 1.3 ns.

@@ -178,14 +178,24 @@ proc report_worst_paths {count} {
     set paths [lrange [lsort -command {apply {{a b} {
         expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack] ? 1 : 0}
     }}} $paths] 0 [expr {$count - 1}]]
-    puts [format "%-4s %9s  %-64s %s" rank slack startpoint endpoint]
+    puts [format "%-4s %9s  %-20s %-20s %-64s %s" rank slack from to startpoint endpoint]
     set rank 0
     foreach path $paths {
         incr rank
         set start [get_full_name [[[$path path] start_path] pin]]
         set end   [get_full_name [$path pin]]
-        puts [format "%-4d %9.1f  %-64s %s" $rank [sta::time_sta_ui [$path slack]] $start $end]
+        puts [format "%-4d %9.1f  %-20s %-20s %-64s %s" $rank [sta::time_sta_ui [$path slack]] \
+            [unit_of $start] [unit_of $end] $start $end]
     }
+}
+
+# Unit of a flat name: its first one or two levels of hierarchy
+proc unit_of {name} {
+    regsub -all {\\} $name {} name
+    if {[regexp {^(g_reader\[\d+\]\.u_[a-z_]+)} $name -> unit]} { return $unit }
+    if {[regexp {^(g_reader\[\d+\])\.} $name -> unit]} { return $unit }
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} { return $unit }
+    return top
 }
 
 # Failing endpoints counted by the register or port that starts their worst path

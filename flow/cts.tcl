@@ -156,6 +156,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 # The hold margin on top of the 8 ps uncertainty is kept for routed
 # parasitics, since no hold buffer is added after detailed routing
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+repair_design -slew_margin $slew_margin
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -182,7 +183,7 @@ tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report -append -quiet {report_tns -min -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1}
-tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_worst_paths 20}
 tee -file $report -append {report_failing_starts 8}
 
 set report $results/reports/5_cts_clock.txt

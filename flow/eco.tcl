@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Footprint-neutral timing and clock-slew fixes on the routed block
+# Footprint-neutral timing and slew fixes on the routed block
 # ============================================================================
 
 source flow/common.tcl
@@ -105,6 +105,52 @@ foreach entry $slow_clock_nets {
 puts "ECO clock buffers swapped: $clock_swaps"
 
 # ----------------------------------------------------------------------------
+# Signal slew
+# ----------------------------------------------------------------------------
+
+# The routed wire can still take a far pin over Liberty's 320 ps at SS, as on
+# two scan flops' nets in run 09 (374 ps). The driver of any net with a pin
+# over the target goes one flavour faster, twice at most.
+set signal_slew_target 300.0
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    if {[string match TIE* [[$driver getMaster] getName]]} continue
+    set worst_slew [net_slew $net]
+    if {$worst_slew > $signal_slew_target} { lappend slow_nets [list $net $driver $worst_slew] }
+}
+
+set slew_swaps 0
+foreach entry $slow_nets {
+    lassign $entry net driver worst_slew
+    while {[net_slew $net] > $signal_slew_target && [swap_faster $driver]} {
+        incr slew_swaps
+        puts [format "ECO signal slew %.1f ps on %s, driver %s now %s, %.1f ps" $worst_slew [$net getName] \
+            [$driver getName] [[$driver getMaster] getName] [net_slew $net]]
+    }
+}
+puts "ECO signal slew: [llength $slow_nets] nets over $signal_slew_target ps, $slew_swaps drivers swapped"
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
@@ -154,7 +200,7 @@ tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report -append -quiet {report_tns -min -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay max -corner slow -fields {slew cap} -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay min -corner fast -fields {slew cap} -digits 1}
-tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_worst_paths 20}
 
 file delete $results/5_4_eco.spef
 write_db $results/5_4_eco.odb

@@ -60,7 +60,7 @@ check_overflow $congestion
 # Each repair moves or adds cells, so the router reroutes only the nets that
 # legalization touched
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $overflow_cells
@@ -68,6 +68,7 @@ global_route -end_incremental -congestion_report_file $overflow_cells
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $overflow_cells
@@ -103,7 +104,7 @@ tee -file $report -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report -append -quiet {report_tns -min -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1}
-tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_worst_paths 20}
 tee -file $report -append {report_failing_starts 8}
 tee -file $report -append {report_clock_skew -setup -digits 1}
 tee -file $report -append {report_clock_skew -hold -digits 1}

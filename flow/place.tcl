@@ -18,7 +18,7 @@ set_layers
 # Every port but the clocks meets a buffer of its own before any logic
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Setup repair may size up and swap to LVT and SLVT. Its Vt counts are
 # reported below, since giving back SLVT later is the known risk.
@@ -46,7 +46,7 @@ set report $results/reports/4_place_timing.txt
 tee -file $report -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1}
-tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_worst_paths 20}
 tee -file $report -append {report_failing_starts 8}
 report_worst_slack -max -digits 1
 report_tns -digits 1

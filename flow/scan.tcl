@@ -111,16 +111,70 @@ proc scan_replace {} {
 proc inst_x {inst} { return [lindex [$inst getLocation] 0] }
 proc inst_y {inst} { return [lindex [$inst getLocation] 1] }
 
-# A band of flops in two rows of travel: east along its lower half, back west
-# along its upper half, so that each chain starts and ends near the west edge
-proc order_band {units} {
-    set units [lsort -command {apply {{a b} {expr {[inst_y [lindex $a 0]] - [inst_y [lindex $b 0]]}}}} $units]
-    set half  [expr {[llength $units] / 2}]
-    set east  [lrange $units 0 [expr {$half - 1}]]
-    set west  [lrange $units $half end]
-    set east  [lsort -command {apply {{a b} {expr {[inst_x [lindex $a 0]] - [inst_x [lindex $b 0]]}}}} $east]
-    set west  [lsort -decreasing -command {apply {{a b} {expr {[inst_x [lindex $a 0]] - [inst_x [lindex $b 0]]}}}} $west]
-    return [concat $east $west]
+# The clock gate above a flop, or its clock port when none is
+proc clock_group {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} { return [$gate getName] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
+        set iterm [$gate findITerm A]
+    }
+    return ""
+}
+
+# Flops of one clock group in stripes, east along the first and west along
+# the next. The stripe height gives each stripe about two flops per pitch.
+proc order_group {units} {
+    set xs [lmap unit $units { inst_x [lindex $unit 0] }]
+    set ys [lmap unit $units { inst_y [lindex $unit 0] }]
+    set left   [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - $left)}]
+    set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+    set pitch  [expr {sqrt(2.0 * $width * $height / [llength $units])}]
+    set count  [expr {max(1, int(ceil($height / $pitch)))}]
+    set stripes [lrepeat $count {}]
+    foreach unit $units y $ys {
+        set index [expr {min($count - 1, int(($y - $bottom) * $count / $height))}]
+        lset stripes $index [concat [lindex $stripes $index] [list $unit]]
+    }
+    set order {}
+    set index 0
+    foreach stripe $stripes {
+        set stripe [lsort -command {apply {{a b} {expr {[inst_x [lindex $a 0]] - [inst_x [lindex $b 0]]}}}} $stripe]
+        if {$index % 2} { set stripe [lreverse $stripe] }
+        lappend order {*}$stripe
+        incr index
+    }
+    return $order
+}
+
+# Units of one clock domain, group after group from west to east. A scan
+# input fed across two groups sees the skew between their trees, which
+# without the grouping took 1,533 hold buffers at 889 such hops.
+proc order_domain {units} {
+    set groups [dict create]
+    foreach unit $units {
+        dict lappend groups [clock_group [lindex $unit 0]] $unit
+    }
+    set centres {}
+    dict for {group members} $groups {
+        set sum 0.0
+        foreach unit $members { set sum [expr {$sum + [inst_x [lindex $unit 0]]}] }
+        lappend centres [list $group [expr {$sum / [llength $members]}]]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 $centres] {
+        lappend order {*}[order_group [dict get $groups [lindex $entry 0]]]
+    }
+    return $order
 }
 
 # Units of the chains: a synchronizer's two stages travel as one unit, so its
@@ -189,18 +243,17 @@ proc scan_stitch {report} {
         dict lappend by_clock $root $inst
     }
 
-    # Chains 0 to 6 split the main clock's flops into bands from south to north
-    set main_units [scan_units [dict get $by_clock clk]]
-    set main_units [lsort -command {apply {{a b} {expr {[inst_y [lindex $a 0]] - [inst_y [lindex $b 0]]}}}} $main_units]
+    # Chains 0 to 6 split the main clock's flops in equal parts
+    set main_units [order_domain [scan_units [dict get $by_clock clk]]]
     set main_chains [expr {$::scan_chains - 1}]
     set chains {}
     set count [llength $main_units]
     for {set chain 0} {$chain < $main_chains} {incr chain} {
         set first [expr {$count * $chain / $main_chains}]
         set last  [expr {$count * ($chain + 1) / $main_chains - 1}]
-        lappend chains [order_band [lrange $main_units $first $last]]
+        lappend chains [lrange $main_units $first $last]
     }
-    lappend chains [order_band [scan_units [dict get $by_clock pclk]]]
+    lappend chains [order_domain [scan_units [dict get $by_clock pclk]]]
 
     set handle [open $report w]
     puts $handle [format "%-6s %-5s %7s %-40s %s" chain clock flops first last]

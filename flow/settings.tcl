@@ -109,6 +109,11 @@ set sync_first_stages {*.meta$* *.meta_n$*}
 
 set hold_margin    20
 
+# Routed wires raised the slew on two scan flops' nets from under Liberty's
+# 320 ps to 374 ps at SS in run 09, so design repair aims this many percent
+# under the limit
+set slew_margin    20
+
 # Detailed routing cost 13 ps of setup against the global-route estimate in
 # the first routed run, so repair before it aims this far above zero
 set setup_margin   15

@@ -46,16 +46,21 @@ puts [format "VT before: setup %.1f ps, hold %.1f ps" $before_setup $before_hold
 set margin 15.0
 
 # Slower flavours also drive softer edges, so a swap is kept only while the
-# output slew stays well under Liberty's 320 ps limit (run 08 broke it on five
-# pins without this check)
+# slew at every pin of its output nets, wire included, stays well under
+# Liberty's 320 ps limit. Run 08 broke the limit on five pins with no check.
 set slew_limit 250.0
 
 proc output_slew {inst} {
     set worst 0.0
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        set pins [list $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"] }
+        foreach load $pins {
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $load $property]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
         }
     }
     return $worst
@@ -132,7 +137,8 @@ set report $results/reports/5_3_vt_timing.txt
 tee -file $report -quiet {report_worst_slack -max -digits 1}
 tee -file $report -append -quiet {report_tns -digits 1}
 tee -file $report -append -quiet {report_worst_slack -min -digits 1}
-tee -file $report -append {report_worst_paths 10}
+tee -file $report -append {report_worst_paths 20}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 
 report_cells "Vt recovery" $results/reports/5_3_vt_cells.txt
 file delete $results/5_3_vt.spef

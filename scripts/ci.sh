@@ -43,6 +43,24 @@ must_fail() {
   grep -q -- "$says" "$out/$name.log" || { echo "$name failed without '$says'"; return 1; }
 }
 
+# A step started in the background: its status, and its log once it ends
+finish() {
+  wait "$1"
+  local status=$?
+  cat "$2"
+  return $status
+}
+
+# The flow and the sign-off of the sources run side by side from the start,
+# since each takes most of the run alone
+echo "=== flow and signoff_function, side by side"
+flow_start=$SECONDS
+make ci-flow > "$out/flow_run.log" 2>&1 &
+flow_pid=$!
+signoff run signoff/girasol_det.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff_function -j 6 > "$out/signoff_function_run.log" 2>&1 &
+function_pid=$!
+
 # Reference model and its vectors
 step model python3 model/test_model.py
 
@@ -54,11 +72,11 @@ step xcheck_fault must_fail xcheck_fault_run "^XCHECK FAIL" tests/xcheck/run.sh 
 step vt_count_fault python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix_slvt_heavy.v
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
-step signoff_function signoff run signoff/girasol_det.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff_function -j 8
+step signoff_function finish $function_pid "$out/signoff_function_run.log"
 
 # Flow through global placement, with the floorplan check and its bad case
-step flow make ci-flow
+step flow finish $flow_pid "$out/flow_run.log"
+echo "flow and signoff_function: $((SECONDS - flow_start)) s from their start"
 
 # Constraints and taps on the placed database
 step signoff_early signoff run signoff/girasol_det.toml --early build/girasol_det/4_1_global.odb \

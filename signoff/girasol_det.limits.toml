@@ -69,3 +69,9 @@ min    = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 14
+
+# Outline fixed at RTL freeze: 220.32 x 110.16 um, 2:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 24270.0
+max    = 24271.0

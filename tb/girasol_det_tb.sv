@@ -2265,6 +2265,137 @@ module girasol_det_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_release
+  // ==========================================================================
+
+  // Both resets pulsed together and presetn released first. A write is set up at the first
+  // (edge_offset 0) or second (1) edge allowed after presetn, and rst_n rises half a clk period
+  // after the rise_edge-th clk edge that follows the setup edge. The write is to OFFSET0 (kind 0)
+  // or to a zone word (1).
+  task automatic write_in_reset_release(int edge_offset, int rise_edge, int kind, string what);
+    int setup_edge;
+    int clk_after_setup;
+    longint fall_ps;
+    longint rise_ps;
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [31:0] kept;
+    bit took_effect;
+    bit late;
+    bit early;
+    string judged;
+    apb_result_t result;
+
+    old_word = '0;
+    if (kind == 0) begin
+      address = ADDR_OFFSET0;
+      data    = 32'(1 + random_below(1024));
+    end else begin
+      address  = zone_address(TEST_ZONE, 1, 4);
+      data     = random_word();
+      old_word = zone_words[zone_slot(TEST_ZONE, 1, 4)];
+    end
+
+    // Both resets together, presetn released after its minimum length
+    wait_clear();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    fall_ps = now_ps();
+    #(APB_RESET_NS);
+    wait_clear();
+    presetn         = 1'b1;
+    presetn_rise_ps = now_ps();
+    setup_edge      = first_pclk_edge_at(presetn_rise_ps) + 2 + edge_offset;
+    apb_post(setup_edge, 1, address, data, CHECK_NONE, '0, "");
+
+    // rst_n released around the setup edge
+    clk_after_setup = first_clk_edge_at(pclk_edge_ps(setup_edge) + 1);
+    rise_ps         = clk_edge_ps(clk_after_setup + rise_edge - 1) + clk_period_ps / 2;
+    wait_until_ps(rise_ps);
+    wait_clear();
+    rst_n            = 1'b1;
+    rst_rise_ps      = now_ps();
+    apb_allowed_edge = first_pclk_edge_at(rst_rise_ps + 3 * PCLK_PERIOD_PS + 3 * clk_period_ps);
+    if (rst_rise_ps - fall_ps < longint'(main_reset_ns * 1000.0)) begin
+      check_failed($sformatf("bench: %s: rst_n low for only %0d ps", what, rst_rise_ps - fall_ps));
+    end
+    apb_collect(result);
+    foreach (staged_offset[r]) begin
+      staged_offset[r] = '0;
+    end
+
+    // Late: rst_n still low at the first clk edge after the setup edge. Early: rst_n high 4 clk
+    // periods before the first allowed edge. Between the two either outcome is allowed
+    // (interface, section 5.1).
+    late  = rise_edge >= 1;
+    early = rst_rise_ps <= pclk_edge_ps(setup_edge - edge_offset) - 4 * clk_period_ps;
+    check_bound(result, address);
+    if (result.cut) begin
+      check_failed($sformatf("%s: the write did not end", what));
+    end else if (late && (!result.error || result.end_edge != setup_edge + 3 - edge_offset)) begin
+      check_failed($sformatf("%s: the write ended %0d pclk edges after its setup edge with pslverr %0d, %s %0d",
+                             what, result.end_edge - setup_edge, result.error, "expected apb_pslverr after",
+                             3 - edge_offset));
+    end else if (early && result.error) begin
+      check_failed($sformatf("%s: the write ended with apb_pslverr after rst_n had ended", what));
+    end
+
+    // What the write left
+    if (kind == 0) begin
+      apb_read(ADDR_OFFSET0, kept);
+      took_effect = kept === data;
+      if (kept !== '0 && kept !== data) begin
+        check_failed($sformatf("%s: OFFSET0 reads 0x%08x, neither 0 nor the written 0x%08x", what, kept, data));
+      end
+      staged_offset[0] = kept[10:0];
+    end else begin
+      apb_read(address, kept);
+      took_effect = kept === data;
+      if (kept !== old_word && kept !== data) begin
+        check_failed($sformatf("%s: the zone word reads 0x%08x, neither old 0x%08x nor new 0x%08x",
+                               what, kept, old_word, data));
+      end
+      zone_words[zone_slot(TEST_ZONE, 1, 4)] = kept;
+    end
+    if (late && took_effect) begin
+      check_failed($sformatf("%s: the write that ended with apb_pslverr took effect", what));
+    end
+    if (!result.cut && !result.error && !took_effect) begin
+      check_failed($sformatf("%s: the write ended without error but took no effect", what));
+    end
+    judged = late ? ", judged late" : "";
+    if (early) begin
+      judged = ", judged early";
+    end
+    $display("%s: ended %0d pclk edges after its setup edge, pslverr %0d, effect %0d%s",
+             what, result.end_edge - setup_edge, result.error, took_effect, judged);
+  endtask
+
+  task automatic test_reset_release();
+    for (int word = 0; word < 8; word++) begin
+      zone_write(TEST_ZONE, 1, word, random_word());
+    end
+    build_random_state(300);
+    stop_traffic();
+
+    // Setup at the first allowed edge, rst_n rising from 6 clk edges before it to the end of the write
+    for (int rise_edge = -6; rise_edge <= 24; rise_edge++) begin
+      write_in_reset_release(0, rise_edge, rise_edge & 1,
+                             $sformatf("setup at the first edge after presetn, rst_n after clk edge %0d", rise_edge));
+    end
+
+    // Setup at the second allowed edge, rst_n rising from before the first one
+    for (int rise_edge = -17; rise_edge <= 12; rise_edge++) begin
+      write_in_reset_release(1, rise_edge, rise_edge & 1,
+                             $sformatf("setup at the second edge after presetn, rst_n after clk edge %0d", rise_edge));
+    end
+
+    expect_reset_registers("registers after the release sweep");
+    load_swap_check(TAG_ZONE_1, 3, "swap after the release sweep");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2331,6 +2462,12 @@ module girasol_det_tb;
     run_number = 0;
   end
 
+  initial begin : reset_release_run
+    wait (run_number == 9);
+    test_reset_release();
+    run_number = 0;
+  end
+
   initial begin : main
     run_number    = -1;
     rst_n         = 1'b0;
@@ -2385,14 +2522,15 @@ module girasol_det_tb;
     end
 
     case (test_name)
-      "workload":   run_number = 1;
-      "gaps":       run_number = 2;
-      "offsets":    run_number = 3;
-      "zone_sweep": run_number = 4;
-      "apb":        run_number = 5;
-      "reset_main": run_number = 6;
-      "reset_apb":  run_number = 7;
-      "reset_both": run_number = 8;
+      "workload":      run_number = 1;
+      "gaps":          run_number = 2;
+      "offsets":       run_number = 3;
+      "zone_sweep":    run_number = 4;
+      "apb":           run_number = 5;
+      "reset_main":    run_number = 6;
+      "reset_apb":     run_number = 7;
+      "reset_both":    run_number = 8;
+      "reset_release": run_number = 9;
       default: begin
         check_failed($sformatf("unknown run +test=%s", test_name));
         run_number = 0;
