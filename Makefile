@@ -267,3 +267,95 @@ LAYOUT_PNG ?= $(RESULTS)/layout_final.png
 .PHONY: layout
 layout: $(LAYOUT_ODB)
 	$(OPENROAD) -python -no_init scripts/layout_png.py $(LAYOUT_ODB) $(LAYOUT_PNG)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, routed database, LEF abstract, Liberty models at SS and FF, netlist,
+# SPEF, the SDC of each mode and the Vt counts, all from the final database.
+# For the files of another run, copied into DIR, mark them old so that no
+# stage is made again: make views RESULTS=DIR -o DIR/6_final.odb -o DIR/6_final.gds
+VIEWS        = $(RESULTS)/views
+VIEW_CHECK   = $(VIEWS)/check
+VIEW_MODES   = func shift
+VIEW_CORNERS = SS FF
+INPUTS_views = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/settings.tcl flow/common.tcl flow/corners.tcl \
+               flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl scripts/port_skew.tcl \
+               scripts/vt_count.py constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/views.sdc
+
+$(STAMPS)/views.sum: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+.PHONY: views check-views check-views-fault
+views: $(VIEWS)/views.txt
+
+$(VIEWS)/views.txt: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	$(TIMED) $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/7_views.log 2>&1 \
+	    || { tail -30 $(LOGS)/7_views.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+	    VIEWS_MODE=$$mode $(TIMED) $(OPENROAD) -no_init -exit flow/views_sdc.tcl > $(LOGS)/7_views_sdc_$$mode.log 2>&1 \
+	        || { tail -30 $(LOGS)/7_views_sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS_CORNER=$$corner $(TIMED) $(OPENROAD) -no_init -exit flow/views_model.tcl > $(LOGS)/7_views_model_$$corner.log 2>&1 \
+	        || { tail -30 $(LOGS)/7_views_model_$$corner.log; exit 1; }; \
+	    grep "^PORT SKEW" $(LOGS)/7_views_model_$$corner.log; \
+	done
+	$(PYTHON) scripts/vt_count.py --units $(VIEWS)/$(DESIGN).v > $(VIEWS)/$(DESIGN)_vt.txt; \
+	    test $$? -le 1 || { cat $(VIEWS)/$(DESIGN)_vt.txt; exit 1; }
+	@grep "^VT" $(VIEWS)/$(DESIGN)_vt.txt
+	@cd $(VIEWS) && stat -c "%12s  %n" $(DESIGN).* $(DESIGN)_* reports/* | tee views.txt
+
+# Flat figures of the block at one corner, for the model check
+$(VIEW_CHECK)/flat_%.tsv: $(VIEWS)/views.txt scripts/check_views.tcl
+	@mkdir -p $(VIEW_CHECK)
+	CHECK_ROLE=flat CHECK_CORNER=$* CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef CHECK_OUT=$@ \
+	    $(OPENROAD) -no_init -exit scripts/check_views.tcl > $(VIEW_CHECK)/flat_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/flat_$*.log; exit 1; }
+
+VIEW_LEF      ?= $(VIEWS)/$(DESIGN).lef
+VIEW_MODEL_SS ?= $(VIEWS)/$(DESIGN)_SS.lib
+VIEW_MODEL_FF ?= $(VIEWS)/$(DESIGN)_FF.lib
+VIEW_WORK     ?= $(VIEW_CHECK)
+
+# LEF against the final DEF and the interface; each model in its wrapper
+# against the flat block at its own corner
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/flat_$(corner).tsv)
+	@status=0; \
+	$(PYTHON) scripts/check_views.py lef --lef $(VIEW_LEF) --def $(RESULTS)/6_final.def \
+	    --interface doc/interface.rst || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	    model=$(VIEW_MODEL_SS); test $$corner = SS || model=$(VIEW_MODEL_FF); \
+	    $(PYTHON) scripts/check_views.py model --corner $$corner --liberty $$model \
+	        --flat $(VIEW_CHECK)/flat_$$corner.tsv --work $(VIEW_WORK) --sta $(STA) || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a LEF with one pin moved, for the pin's place, and on
+# the SS model checked as the FF one, for its clock-to-output. The views are
+# up to date by then, so the inner runs take the final database as old.
+VIEW_OLD = -o $(RESULTS)/6_final.odb -o $(RESULTS)/6_final.gds
+
+check-views-fault: $(VIEW_CHECK)/flat_FF.tsv
+	@mkdir -p $(VIEW_CHECK)/fault
+	$(PYTHON) tests/cases/views_lef_pin_moved.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/fault/pin_moved.lef
+	@if $(MAKE) --no-print-directory $(VIEW_OLD) check-views VIEW_LEF=$(VIEW_CHECK)/fault/pin_moved.lef VIEW_WORK=$(VIEW_CHECK)/fault \
+	        > $(VIEW_CHECK)/fault/lef.log 2>&1; then \
+	    echo "check_views passed a LEF with a moved pin"; exit 1; \
+	elif grep "^FAIL place" $(VIEW_CHECK)/fault/lef.log; then \
+	    echo "check_views failed on the moved pin, as it must"; \
+	else \
+	    tail -5 $(VIEW_CHECK)/fault/lef.log; echo "check_views failed, but not on the pin's place"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory $(VIEW_OLD) check-views VIEW_MODEL_FF=$(VIEW_MODEL_SS) VIEW_WORK=$(VIEW_CHECK)/fault \
+	        > $(VIEW_CHECK)/fault/model.log 2>&1; then \
+	    echo "check_views passed the SS model as the FF one"; exit 1; \
+	elif sed -n '/CHECK VIEWS LEF/,$$p' $(VIEW_CHECK)/fault/model.log | grep "^FAIL clock_to_output"; then \
+	    echo "check_views failed on the SS model taken as FF, as it must"; \
+	else \
+	    tail -5 $(VIEW_CHECK)/fault/model.log; echo "check_views failed, but not on the clock-to-output"; exit 1; \
+	fi

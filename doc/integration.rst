@@ -9,7 +9,8 @@ Girasol-DET Integration Notes
 
 Girasol-DET is one of two detectors of the read channel SoC, one per actuator. It is a hard block with
 its own power grid up to M9, placed flat, with six SRAM macros inside. This document gives what the
-integrator needs beyond the ports and registers of the Girasol-DET Interface Specification.
+integrator needs beyond the ports and registers of the Girasol-DET Interface Specification. Figures
+measured on a routed database are collected in section 6, each with the run that gave it.
 
 1. Placement and pins
 =====================
@@ -20,13 +21,73 @@ section 1.1. The other 113 pins are on the west edge. Signal pins are on M1 to M
 M8 and M9 for its own supply mesh, whose M9 straps are its supply pins. No signal may be routed over
 the block on M8 or M9.
 
+1.1 Outline and pins
+--------------------
+
+The die is 220.32 x 110.16 um with its origin at the lower left corner, and the core is 216.00 x
+105.84 um inside a margin of 2.16 um. Every signal pin is a minimum-width rectangle on the die edge and
+is reached on its own layer from outside the outline. The pins are given in the table below.
+
+=============  =====  =====  ================  ================================================
+Pins           Count  Layer  Shape (um)        Position
+=============  =====  =====  ================  ================================================
+South, bus     50     M5     0.024 x 0.240     x = 6.144 to 110.160 (samples), 179.472 to
+                                               214.128 (LLRs), at a pitch of 2.88 to 2.928 um
+West           113    M4     0.240 x 0.024     y = 6.144 to 101.736, from south to north: strobes,
+                                               scan, ``clk`` ``rst_n`` ``pclk`` ``presetn``, APB
+``VDD``        10     M9     1.60 wide         straps at x = 11.86 + 21.6 k um, y = 2.151 to 108.009
+``VSS``        10     M9     1.60 wide         straps at x = 9.46 + 21.6 k um, y = 2.151 to 108.009
+=============  =====  =====  ================  ================================================
+
+Here k = 0 to 9 and x is the left edge of a strap. The top's supply must land on these straps.
+
+1.2 Keep-outs
+-------------
+
+The LEF abstract obstructs M1 to M9 over the whole die, except a hole of one minimum spacing around each
+pin on the pin's own layer (0.024 um on M4 and M5, 0.040 um on M9). The top therefore routes nothing over the
+block on any of M1 to M9, and reaches each signal pin from outside the outline on M4 or M5. The block
+itself uses M1 to M7 for signals and M5 to M9 for its grid.
+
 2. Clocks and resets
 ====================
 
 The two clocks are asynchronous and have no phase requirement between them. ``clk`` must be running
 whenever ``rst_n`` is released. Both resets are asynchronous at the pins and synchronized inside, so they
-may be driven from any domain, but each must stay low for at least the minimum time given in the
-interface, section 5: 4 ``pclk`` + 4 ``clk`` periods for ``rst_n`` and 4 ``pclk`` periods for ``presetn``.
+may be driven from any domain.
+
+2.1 Clock insertion delay
+-------------------------
+
+The block has its own clock tree behind each clock pin, and the port registers are clocked one
+insertion delay after the edge at the pin. The timing models carry that delay in their port figures
+and as clock tree path arcs, and the integrator balances the top's tree against it. Section 6 gives the
+mean register arrival and the offset of each port register from it at SS and FF. Every port register
+of ``clk`` is clocked 12 to 40 ps ahead of the mean.
+
+Because the input registers are clocked late, the block's inputs carry a large hold requirement at the
+pin (up to 271 ps at SS for the samples in run 09) and a negative setup requirement. A top register that launches
+into the block from the same clock edge meets hold only if its own clock arrives about one block
+insertion delay after the block's clock pin, or if its path is delayed by as much.
+
+The ``clk`` pin loads the top's clock net with about 15 fF, mostly the wire from the pin to the first
+buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 73 ps at SS
+to every register arrival in run 09 (sign-off's mean arrival of 450.2 ps, which includes it, against
+376.8 ps without it). The top should drive ``clk`` from a strong buffer close to the pin.
+
+2.2 Resets
+----------
+
+Each reset must stay low for at least the time given in the table below, from the interface, section 5.
+
+============  ===========================  ============================================
+Reset         Minimum low time             First transfer after the pin rises
+============  ===========================  ============================================
+``rst_n``     4 ``pclk`` + 4 ``clk``       samples and strobes at the third ``clk``
+              periods (43.6 ns in func)    edge with ``rst_n`` high
+``presetn``   4 ``pclk`` periods (40 ns)   APB at the third ``pclk`` edge with
+                                           ``presetn`` high
+============  ===========================  ============================================
 
 3. Software sequence
 ====================
@@ -42,8 +103,224 @@ effect may have written the memory, so software rewrites that word after a main 
 4. Hand-off views
 =================
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing models at SS and FF (each written
-in a session with one corner loaded), the final netlist, SPEF and the SDC of each mode. They are
-written by the finishing stage of the flow, which does not exist yet, so no view is available at
-present. The SRAM views are the kit's fakeram abstracts, whose timing is typical only, so every figure
-that depends on them is an estimate.
+The hand-off views are written from the final database of the flow (stage ``final``) into the folder
+``views`` beside it. They are listed in the table below.
+
+=========================  ==============================================================
+File                       Contents
+=========================  ==============================================================
+``girasol_det.gds``        layout, copy of the final GDS; the six SRAMs are empty cells
+``girasol_det.odb``        routed database, copy of the final one
+``girasol_det.lef``        abstract: size, pins, M9 supply straps, obstructions of 1.2
+``girasol_det_SS.lib``     timing model at SS (0.63 V, 100 C), mode ``func``
+``girasol_det_FF.lib``     timing model at FF, mode ``func``
+``girasol_det.v``          final netlist, without taps and filler
+``girasol_det.spef``       parasitics of the routing, for every corner
+``girasol_det_func.sdc``   constraints of ``func``, written whole
+``girasol_det_shift.sdc``  constraints of ``shift``, written whole
+``girasol_det_vt.txt``     Vt counts of the netlist by flavour and by unit
+``reports/``               port-register clock arrival at SS and FF, each clock
+``views.txt``              size of each view
+=========================  ==============================================================
+
+4.1 Building the views
+----------------------
+
+``make views`` builds them after the GDS. Four kinds of session are run, each on the final database:
+the abstract and the extraction (``flow/views.tcl``), one session per mode for the SDC
+(``flow/views_sdc.tcl``), one per corner for the timing model (``flow/views_model.tcl``), and the Vt count
+(``scripts/vt_count.py --units``). A copy of another run's final files can be given as ``RESULTS`` if the
+final database and GDS are marked old (``make views RESULTS=DIR -o DIR/6_final.odb -o DIR/6_final.gds``),
+so that no stage is made again.
+
+The flow extracts with one rules file, the kit's ``rcx_patterns.rules``, at one process corner, as
+``flow/extract.tcl`` does for the routed stages. ASAP7 has one set of extraction rules, so the one SPEF
+serves SS, TT and FF. For run 09 it equals the SPEF of the sign-off run line for line, apart from its date.
+
+The SDC of each mode is read after the routed database and its parasitics and written out whole. Its
+port delays then name the register clock pin nearest the mean clock arrival as their reference pin, so
+the file reads without the sign-off helper that the mode SDCs source to find that register.
+
+4.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in a session with one corner loaded, because with
+several corners loaded every model takes the slow corner's clock-to-output and hides hold misses at the
+top. The models are of the ``func`` mode. Their constraints come from ``constraints/views.sdc``, which
+reads the functional SDC with ``set_driving_cell`` held off. The model generator counts the driving cell
+of the clock port into every arc, and OpenSTA has no command that removes a driving cell once set.
+
+The model session reads the SDC before the SPEF. A load set after the SPEF is read is not seen until the
+SPEF is read again, and the outputs' 5 fF load then stays inside every clock-to-output (18 ps at SS on
+run 09).
+
+The models carry the block's own wires and nothing else. ``write_timing_model`` sets aside the port
+delays, the output loads and the derates, so the arcs hold no on-chip variation, and the top applies its
+own. The 5% derates of the block's constraints move its port figures by about 5% of the insertion delay
+plus the port path, an estimated 26 ps at SS, which the top's margin must cover. Each model gives one
+clock-to-output per pin, the latest. For hold at the top on the block's outputs, the earliest
+clock-to-output of section 6 applies.
+
+The models must be timed with propagated clocks, as a top is after its tree. With ideal clocks OpenSTA
+takes the insertion delay out of the clock-to-output arcs (33.1 ps for 277.4 ps at FF on ``llr_valid``
+in run 09)
+and moves the checks by the clock tree path.
+
+5. View check
+=============
+
+``make check-views`` checks the abstract and both models, and ``make check-views-fault`` shows the check
+failing on two bad views. Both are the project's own checks (``scripts/check_views.py`` and
+``scripts/check_views.tcl``), because the sign-off command does not judge a block's abstract or Liberty
+against its layout.
+
+5.1 Abstract
+------------
+
+The LEF's size must equal the DEF's die. Its signal pins must be those of the DEF and of the interface's
+port table, with the same directions, and each pin's shapes must lie where the DEF has them, on M1 to M7
+and on the edge that the interface gives. The south pins must run west to east in the order of the
+interface, section 1.1. ``VDD`` and ``VSS`` must be the DEF's M9 straps. On each of M1 to M9 the
+obstructions must cover the die except within 0.1 um of a pin on that layer, and must not cover a pin.
+
+5.2 Timing models
+-----------------
+
+Each model is read into a generated wrapper whose only logic is one register at each port of the block,
+clocked by the clock of the port's arcs. The wrapper is timed in ``sta`` with propagated clocks, and the
+setup and hold of each input and the clock-to-output of each output are read at the block's pins. The
+same figures are taken from the flat block at the same corner, from the final database and the SPEF in
+``openroad``, under the conditions in which the model was written: no derate, the clock pins undriven,
+port delays counted out, and the wrapper register's data pin as the output load. Every figure that
+either side has must be present on both, on the same clock, and agree within the tolerance of 5.3.
+
+The fault run checks a copy of the LEF in which one south pin is moved 1.536 um east
+(``tests/cases/views_lef_pin_moved.py``), and must fail on that pin's place. It then checks the SS model
+against the flat figures at FF, and must fail on the clock-to-output.
+
+5.3 Tolerance
+-------------
+
+The model and the flat figures are taken under the same conditions, so only two effects separate them.
+The model's values are printed to 0.00001 ps. Its clock-to-output tables start at 1.44 fF, and the
+wrapper's load of about 0.6 fF is reached by linear extrapolation. The tables' slope changes by 0.31 ps/fF
+between their first two intervals (3.67 and 3.36 ps/fF on ``llr_valid`` at SS in run 09), so
+extrapolating over 0.84 fF is within 0.3 ps. The tolerance is therefore 1 ps for setup, hold and clock-to-output alike.
+
+The faults that the check is there to find are far larger. The clock port's driving cell adds about
+75 ps at SS to every clock-to-output, and a model of the other corner differs from the flat block by 132 ps or
+more in every clock-to-output. On run 09 the largest difference seen was 0.07 ps.
+
+6. Figures of the final database
+================================
+
+The figures below are from run 09 (sign-off commit ``cdeba2e``, routing of ``928b14b``). They will be
+renewed from the final run. Port figures count from the clock edge at the block's pin, in ps, as the
+models give them; a positive setup is needed before the edge and a positive hold after it.
+
+6.1 Timing, power and cells
+---------------------------
+
+The main figures are given in the table below. Figures marked E rest on the SRAMs' typical-only views
+or on the specification's per-macro power, and are estimates.
+
+=================================================  ====================  =================  ===  ===========================
+Figure                                             SS                    FF                 Run  Source
+=================================================  ====================  =================  ===  ===========================
+``clk`` mean register arrival                      376.8 ps              214.4 ps           09   port-register report, views
+``clk`` port registers against the mean            -39.5 to -23.9 ps     -23.9 to -12.5 ps  09   port-register report, views
+``pclk`` mean register arrival                     143.9 ps              78.8 ps            09   port-register report, views
+``pclk`` port registers against the mean           -22.9 to -0.7 ps      -12.3 to -1.0 ps   09   port-register report, views
+``clk`` clock tree path, earliest / latest         330.2 / 469.9 ps      185.8 / 255.5 ps   09   timing models
+``pclk`` clock tree path, earliest / latest        127.4 / 180.0 ps      70.0 / 88.7 ps     09   timing models
+``clk`` and ``pclk`` pin capacitance               15.2, 5.9 fF          15.7, 6.3 fF       09   timing models
+``clk`` mean arrival, BUFx2 driver and 5% OCV      450.2 ps              237.1 ps           09   sign-off, timing
+``clk`` register skew, port-register offset        79.9, 35.5 ps                            09   sign-off, clocks
+Samples, setup                                     -208 to -158 ps       -129 to -108 ps    09   flat figures, check-views
+Samples, hold                                      215 to 271 ps         136 to 156 ps      09   flat figures, check-views
+Strobes, setup                                     -196 to -151 ps       -124 to -106 ps    09   flat figures, check-views
+Strobes, hold                                      202 to 243 ps         130 to 149 ps      09   flat figures, check-views
+LLRs, clock-to-output, earliest to latest          480 to 544 ps         260 to 290 ps      09   flat figures, check-views
+APB inputs, setup                                  -19 to 100 ps         -16 to 38 ps       09   flat figures, check-views
+APB inputs, hold                                   8 to 58 ps            16 to 39 ps        09   flat figures, check-views
+APB outputs, clock-to-output, earliest to latest   257 to 341 ps         132 to 164 ps      09   flat figures, check-views
+Scan inputs, setup                                 -206 to 14 ps         -128 to -4 ps      09   flat figures, check-views
+Scan inputs, hold                                  20 to 255 ps          26 to 154 ps       09   flat figures, check-views
+Scan outputs, clock-to-output, earliest to latest  330 to 638 ps         168 to 331 ps      09   flat figures, check-views
+``rst_n`` and ``presetn``, setup                   -301, -82 ps          -174, -48 ps       09   flat figures, check-views
+Power, total (E)                                   44.86 mW                                 09   sign-off, power
+Power, clock tree                                  3.19 mW                                  09   sign-off, power
+Power, registers                                   3.39 mW                                  09   sign-off, power
+Power, logic                                       4.33 mW                                  09   sign-off, power
+Power, memories (E)                                33.95 mW                                 09   sign-off, power
+Power, memories by their Liberty (E)               18.95 mW                                 09   sign-off, each instance
+Power, leakage                                     0.96 mW                                  09   sign-off, power
+Cells of 55,801, RVT / LVT / SLVT                  53,184 / 1,739 / 878                     09   ``vt_count.py``, netlist
+Shares, RVT / LVT / SLVT                           95.3 / 3.1 / 1.6%                        09   ``vt_count.py``, netlist
+=================================================  ====================  =================  ===  ===========================
+
+Arrivals from the port-register report and the models have no clock-port driver and no derate. Power is
+that of the sign-off workload (``test=workload``, mode ``func``, SS), whose activity comes from a
+simulation without cell delays, so glitches are left out. The groups add up to the total. Scan ports
+are timed here in ``func`` mode, in which the chains do not shift.
+
+6.2 Vt counts by unit
+---------------------
+
+The counts of the final netlist by unit are given in the table below. Only registers keep their RTL
+names in the flat netlist, so a register is counted in the unit that its name or the signal it drives
+belongs to, and every other cell in the unit of the nearest register or memory that it feeds. The
+clock tree (with the tree builder's dummy loads) and the buffers on port nets are counted apart.
+
+============  ======  ======  =====  ====  ==========  ===
+Unit          Cells   RVT     LVT    SLVT  SLVT share  Run
+============  ======  ======  =====  ====  ==========  ===
+reader_align  3,538   3,522   11     5     0.1%        09
+conv_layer    12,758  12,613  114    31    0.2%        09
+fusion_layer  23,580  22,797  602    181   0.8%        09
+output_layer  10,194  8,907   784    503   4.9%        09
+zone_ctrl     2,315   2,257   48     10    0.4%        09
+reg_file      1,015   827     110    78    7.7%        09
+apb_bridge    1,050   1,008   36     6     0.6%        09
+reset_sync    11      11      0      0     0.0%        09
+top level     104     104     0      0     0.0%        09
+clock tree    1,078   981     33     64    5.9%        09
+port buffers  158     157     1      0     0.0%        09
+Total         55,801  53,184  1,739  878   1.6%        09
+============  ======  ======  =====  ====  ==========  ===
+
+7. Memory power
+===============
+
+The specification's estimates for the memories add to 15 mW (4 mW for each line buffer and 1 mW for
+each zone memory), but run 09 gives 34.0 mW of its 44.9 mW to them. The sign-off power check adds the
+specification's estimate to each instance on top of what the macro's Liberty states, so the memories
+are counted twice.
+
+The Liberty part is 3.16 mW per macro, 18.95 mW for the six. Both kit views (fakeram7_256x32 and
+fakeram7_64x256) state an internal energy of 1.345 pJ on each rise and each fall of the clock pin, with
+no condition on the chip enable, and a leakage of 128.9 uW. At 1.125 GHz the clock pin alone draws 2 x
+1.345 pJ x 1.125 GHz = 3.03 mW in every macro, whether it is read, written or idle. The values are the
+same for both sizes and are given at 0.7 V and 25 C, so they do not describe these macros at SS. The
+zone memories are enabled only for loads and APB accesses, yet they are charged as much as the line
+buffers, which are enabled on every valid pair.
+
+Neither part is a measured figure. Until the memories have characterized views, the memory power of the
+block is taken as the specification's 15 mW, an estimate, and the block's total as about 26 mW
+(44.9 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 09 works from the same 44.9 mW,
+which is the safe side.
+
+8. Estimates and unchecked items
+================================
+
+The following figures and views rest on estimates or were not checked.
+
+* The SRAMs have typical-only timing views, read at every corner and derated by 10%, so every figure
+  with a memory path or the memory clock is an estimate. The memories have no layout in the GDS.
+* Memory power is the specification's per-macro estimate plus the kit's Liberty figure (section 7).
+* Power comes from a zero-delay simulation of the workload, so glitch power is left out.
+* The models are of ``func`` mode at SS and FF. No TT or ``shift`` model is written.
+* The view check compares the models with the flat block under the models' own conditions. It does not
+  check the abstract against the GDS, the models' clock tree path arcs, or the effect of the top's input
+  slew, which the models' scalar setup and hold ignore.
+* The abstract has not yet been read by a top-level router.

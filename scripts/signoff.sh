@@ -43,6 +43,11 @@ verdict() {
 }
 step signoff verdict
 
+# Hand-off views of the signed-off database, and their own check
+step views            make --no-print-directory views
+step views_check      make --no-print-directory check-views
+step views_fault      make --no-print-directory check-views-fault
+
 # Own checks of what the command does not judge
 step scan_shift       scripts/scan_shift.sh --stitch "$results/reports/scan_chains.txt" "$results/6_final.v"
 step scan_shift_fault scripts/scan_shift.sh --fault "$results/6_final.v"
