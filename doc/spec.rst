@@ -320,12 +320,21 @@ Utilization at start   52.3%                    cells and macros
 The height steps by 8 rows (2.16 um), so the core top lands on the track grid, and utilization may
 differ from 53% by up to one point.
 
-Data enters and leaves at the south edge, so the datapath occupies the southern band and flows from west
-to east: each reader's port registers, tap history and layer 1 sit above its own pins in the west half,
-the fusion array lies east of the readers, and the output layer sits above the LLR pins. The six macros
-lie on the north edge, flush with the core, in R0 or MY so that their pins (all on one side, on M4) face
-a routing channel of at least 12 um. The line buffers lie in the north-west above their readers, and the
-zone memories north-centre and north-east above the layers that they feed. The macros and their channels
+Data enters and leaves at the south edge. Placement is timing-driven with no region or bound, and the
+datapath flows from west to east: the three readers' layer 1 fills the west half (x 18 to 85 um), the
+fusion array lies east of it in the southern half (x 84 to 166 um), and the output layer sits above the
+LLR pins (x 173 to 213 um). Within the west half the readers are not kept above their own pins. Each
+reader's port registers and alignment logic sit beside its line buffer in the north-west, and the
+three layer-1 arrays stack between those and the fusion array, reader 0's southmost, because each is
+drawn more by its line buffer, its weights and the fusion array's west edge than by its sample pins,
+which reach it through one input buffer and one register each. The weight and bias shadows form a band
+along the fusion array's north edge, beside the zone memories that load them. No region bound is set,
+because the worst setup paths lie inside the fusion array's own box, where a bound taken from the
+placement would only hold the unit where it already is.
+
+The six macros lie on the north edge, flush with the core, in R0 or MY so that their pins (all on one
+side, on M4) face a routing channel of at least 12 um. The line buffers lie in the north-west, west to
+east in reader order, and the zone memories north-centre and north-east. The macros and their channels
 take 3 x 8.36 + 3 x 33.25 + 6 x 12 = 197 um of the north edge.
 
 Signal routing uses M1 to M7. The grid has M1 and M2 rails and straps on every layer from M5 up,

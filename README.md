@@ -77,7 +77,9 @@ This runs `scripts/ci.sh`: the reference model's self checks and the vectors' re
 four-state Icarus run and its fault case, the Vt count's fault case,
 `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% since RTL freeze), the
 flow through global placement with the floorplan check and its fault case (`make ci-flow`), and
-`signoff run --early` on the placed database. It ends with a line `ci: N passed, M failed`.
+`signoff run --early` on the placed database. The flow and the function sign-off run side by side from
+the start. It ends with a line `ci: N passed, M failed`. On a clean clone of `5ac8423` with an empty
+HOME it took 19 minutes (7 passed, 0 failed), against 27 to 31 minutes with every step in turn.
 
 ## Layout of the repository
 
