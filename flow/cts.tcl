@@ -134,6 +134,66 @@ foreach entry $memory_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ----------------------------------------------------------------------------
+
+# The builder can leave a register far from the buffer of its leaf. In run 10
+# a fusion weight register sat 39 um from it, and its clock pin saw 99 ps of
+# slew at TT against sign-off's 60 ps. Such a register moves to the nearest
+# leaf of the same tree, where that is less than half as far.
+proc leaf_distance {iterm leaf} {
+    lassign [$iterm getAvgXY] found x y
+    lassign [[net_driver $leaf] getAvgXY] found dx dy
+    return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+set far_limit [expr {20 * $microns}]
+set tree_roots {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getBTerms]]} { lappend tree_roots $net; continue }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lappend tree_roots $net
+    }
+}
+
+set moved 0
+foreach root $tree_roots {
+    set leaves {}
+    foreach leaf [leaf_nets $root] {
+        if {[net_driver $leaf] ne "NULL" && ![string match clkbuf_memory_* [[[net_driver $leaf] getInst] getName]]} {
+            lappend leaves $leaf
+        }
+    }
+    foreach leaf $leaves {
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+            set distance [leaf_distance $iterm $leaf]
+            if {$distance <= $far_limit} continue
+            set best $leaf
+            set best_distance $distance
+            foreach other $leaves {
+                set other_distance [leaf_distance $iterm $other]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {2 * $best_distance > $distance} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "CLOCK SINK %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                [$leaf getName] [expr {double($distance) / $microns}] [$best getName] \
+                [expr {double($best_distance) / $microns}]]
+        }
+    }
+}
+puts "CLOCK SINK moved $moved registers to a nearer leaf"
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
