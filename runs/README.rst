@@ -13,7 +13,10 @@ Overflow comes from global routing and the DRC count from the detailed router an
 The slacks of runs 07 to 08b are the sign-off command's, on extracted parasitics, with hold at FF.
 Runs 08 and 08b reuse the placement, tree and routing of run 07, and run 08's DRC count is the
 router rule markers that the sign-off check found after its patch wires were lost. Run 09's
-routed stages are those of ``928b14b``.
+routed stages are those of ``928b14b``. Run 10a took run 07's global placement through the tree and
+global routing with the chains stitched again by clock group, and its hold is the flow's own at SS and
+FF. Run 10 is one ``make signoff`` from a clean checkout with an empty build folder, and its slacks are
+the sign-off command's.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -28,6 +31,8 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 08   GDS, full sign-off          beb371f  met     0        -23.4  0         3,889  6,930       53,539  94.4% / 3.8% / 1.8%    ``08_routed_stages.rst``
 08b  GDS, full sign-off          928b14b  +0.4    0        -23.4  0         0      6,930       53,539  94.4% / 3.8% / 1.8%    ``08_routed_stages.rst``
 09   GDS, full sign-off          beb371f  +2.2    0        +2.7   0         0      7,044       55,801  95.3% / 3.1% / 1.6%    ``09_hold_both_corners.rst``
+10a  global route                c20805e  +6.7    0        +20.0  0         --     --          --      --                     ``10_clean_rebuild.rst``
+10   GDS, full sign-off, clean   c20805e  +0.9    0        +13.7  0         0      6,945       54,345  95.2% / 3.2% / 1.6%    ``10_clean_rebuild.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

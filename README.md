@@ -9,53 +9,50 @@ boundaries without a bubble. Configuration is APB3 on its own clock. The block i
 SystemVerilog and implemented on ASAP7 with the project's own Yosys and OpenROAD Tcl flow, placed flat
 with six SRAM macros.
 
-![Placed layout](runs/layout_place.png)
+![Final layout](runs/layout_final.png)
 
-The placed layout above (220.32 x 110.16 um; line buffers and zone memories on the north edge, sample and
-LLR pins on the south edge) is from run 05, commit `2f172b1`.
+The final layout above (220.32 x 110.16 um) is run 10's, from a clean checkout of `c20805e`, drawn by
+`scripts/layout_png.py`: standard cells coloured by unit, the six macros named, the south and west
+pins marked, supply straps and routing left out.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `2f172b1` (FUSION_WIDTH = 5), and the
 outline that it gives is fixed: a die of 220.32 x 110.16 um with a core of 216.00 x 105.84 um, 52.3%
-at the floorplan (see the specification, section 9). The block has been taken to GDS and through the
-full `signoff run`, in both modes at SS, TT and FF, three times with routing of its own or shared
-(runs 07, 08b and 09, see `runs/`). The last, run 09, passed 26 checks, among them setup and hold at
-every corner, clocks, port buffers, LVS, DRC, routing, IR drop, equivalence, gate-level simulation and
-crossings. The one open miss is Liberty's 320 ps slew limit at SS on seven pins (worst 374.5 ps), which
-stands in `signoff/pending` with its figure. The record check failed on run 09's new hold figure, and
-the timing and electrical figures were then recorded again from run 09.
-
-![Routed layout](runs/layout_route.png)
-
-The routed layout above (run 07, commit `2cabfe2`, the routing that runs 08 and 08b share; cell outlines
-and the M6 and M7 wiring; sample and LLR pins on the south edge) is drawn by `scripts/layout_png.py`.
-Run 09 routed the same global placement again.
+at the floorplan (see the specification, section 9). Run 10 was one `make signoff` from a clean
+checkout of `c20805e` with an empty build folder, in one piece (158 minutes). The sign-off command
+passed 25 checks, among them setup and hold in both modes at SS, TT and FF, Liberty slew, port
+buffers, LVS, DRC, routing, IR drop, equivalence, gate-level simulation, crossings, coverage and
+mutants, and every own check passed on its final netlist and database. It failed on one clock pin,
+whose wire from a leaf buffer 41 um away gave 99.2 ps of slew at TT against the 60 ps bar, and on the
+pending row of the Liberty slew miss of run 09, which run 10 no longer had. The tree stage's fix for
+the far register is in `7c00e17`, and run 11, the same clean rebuild of that commit, is the next
+result (see `runs/`).
 
 The targets against the measured results are given below. Each figure names the run and the commit
 that made it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bit-exact against the model, sustained workload | every LLR | every LLR of 11 runs, RTL and both netlists | run 09, `beb371f` and `928b14b` | met |
-| Throughput | 2.0 LLRs per cycle | 2.000 | run 08b, `928b14b` | met |
-| Latency | at most 14 cycles | 13 | run 08b, `928b14b` | met |
-| Coverage | 90% lines and branches | 100% lines, 99.3% branches | run 08b, `928b14b` | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 08b, `928b14b` | met |
-| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +2.2 ps at SS, +187.2 ps at TT, +274.3 ps at FF | run 09, `beb371f` and `928b14b` | met |
-| Hold, every corner, both modes | slack >= 0 | +2.7 ps at FF, +25.1 ps at TT, +39.5 ps at SS | run 09, `beb371f` and `928b14b` | met |
-| Shift mode at 100 MHz, setup | slack >= 0 | +471.7 ps at SS | run 09, `beb371f` and `928b14b` | met |
-| Clock-pin slew at TT | 60 ps | 31.3 ps | run 09, `beb371f` and `928b14b` | met |
-| Port-register offset from the mean | 44.5 ps | 35.5 ps | run 09, `beb371f` and `928b14b` | met |
-| Port buffers | every switching port | every port | run 09, `beb371f` and `928b14b` | met |
-| Liberty slew at SS | 320 ps | 374.5 ps at 7 pins | run 09, `beb371f` and `928b14b` | open |
-| Outline | 2:1 at 53% | 220.32 x 110.16 um die, 52.3% at the floorplan | run 07 | met, fixed |
-| Cells | about 52,000 (estimate) | 52,073 synthesized, 55,801 routed | run 09 | recorded |
-| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.1%, RVT 95.3% (cell report; own script on run 08b) | run 09, `beb371f` and `928b14b` | met |
-| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 09, `beb371f` and `928b14b` | met |
-| DRC, LVS, routing | no marker | 0, passed, 0 | run 09, `beb371f` and `928b14b` | met |
-| Power, functional workload at SS | recorded | 44.9 mW, of which 34.0 mW in the memories (estimate), 0.96 mW leakage | run 09, `beb371f` and `928b14b` | recorded |
-| Scan shift, four-state reset, floorplan and pin order (own checks) | pass | pass on the final netlist and database (not yet run on run 09's) | run 08b, `928b14b` | met |
+| Bit-exact against the model, sustained workload | every LLR | every LLR of 12 runs, RTL and both netlists | run 10, `c20805e` | met |
+| Throughput | 2.0 LLRs per cycle | 2.000 | run 10, `c20805e` | met |
+| Latency | at most 14 cycles | 13 | run 10, `c20805e` | met |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | run 10, `c20805e` | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 10, `c20805e` | met |
+| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +0.9 ps at SS, +180.9 ps at TT, +262.9 ps at FF | run 10, `c20805e` | met |
+| Hold, every corner, both modes | slack >= 0 | +13.7 ps at FF, +25.0 ps at TT, +41.3 ps at SS | run 10, `c20805e` | met |
+| Shift mode at 100 MHz, setup, scan enable timed | slack >= 0 | +467.1 ps at SS | run 10, `c20805e` | met |
+| Clock-pin slew at TT | 60 ps | 99.2 ps at one pin of 4,287 | run 10, `c20805e` | open, fix in `7c00e17` |
+| Port-register offset from the mean | 44.5 ps | 32.9 ps | run 10, `c20805e` | met |
+| Port buffers | every switching port | every port | run 10, `c20805e` | met |
+| Liberty slew at SS | 320 ps | 269.7 ps | run 10, `c20805e` | met |
+| Outline | 2:1 at 53% | 220.32 x 110.16 um die (24,270 um2), 52.3% at the floorplan | run 10, `c20805e` | met, fixed |
+| Cells | about 52,000 (estimate) | 52,073 synthesized, 54,345 routed | run 10, `c20805e` | recorded |
+| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.2%, RVT 95.2% (own script on the final netlist) | run 10, `c20805e` | met |
+| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 10, `c20805e` | met |
+| DRC, LVS, routing | no marker | 0, passed, 0 | run 10, `c20805e` | met |
+| Power, functional workload at SS | recorded | 44.9 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 10, `c20805e` | recorded |
+| Scan shift, four-state reset, Vt count, floorplan and pin order (own checks) | pass | pass on the final netlist and database, each also failing on its bad input | run 10, `c20805e` | met |
 
 Memory timing rests on the kit's typical-only views of the two SRAMs, and memory power on Liberty and
 the specification's per-macro estimates, so both are estimates.
@@ -106,14 +103,15 @@ stages), so that a run repeats exactly.
 |---|---|---|
 | `make synth` | Yosys synthesis, flat, RVT | `1_synth.v` |
 | `make floorplan`, `make pdn` | outline from the synthesized area, macros, pins, taps, power grid M1 to M9 | `2_floorplan.odb`, `3_pdn.odb` |
-| `make place` | timing-driven global placement, scan swap and stitching (8 chains), repair, detailed placement | `4_1_global.odb`, `4_place.odb` |
-| `make cts` | clock tree on M5 wiring, memory clocks hung on the register tree, setup repair at SS and hold repair at SS and FF | `5_cts.odb` |
+| `make place` | timing-driven global placement, scan swap and stitching (8 chains, clock group by clock group), repair, detailed placement | `4_1_global.odb`, `4_place.odb` |
+| `make cts` | clock tree on M5 wiring, memory clocks hung on the register tree, far registers moved to a nearer leaf, setup repair at SS, hold repair at SS and FF, slew repair | `5_cts.odb` |
 | `make groute` | global routing M2 to M7, the same repair on its parasitics, antenna repair | `5_1_groute.odb` |
 | `make route` | detailed routing | `5_2_route.odb` |
 | `make vt` | Vt recovery toward RVT on extracted parasitics, a swap at a time, kept where the slack stays above 15 ps | `5_3_vt.odb` |
-| `make eco` | footprint-neutral ECO: faster flavours for clock buffers over the slew target and for cells on failing setup paths | `5_4_eco.odb` |
+| `make eco` | footprint-neutral ECO: faster flavours for clock buffers over the slew target, for drivers of nets with a pin over 300 ps and for cells on failing setup paths | `5_4_eco.odb` |
 | `make final`, `make gds` | filler, final database, DEF and netlist, GDS streamed by KLayout | `6_final.odb`, `6_final.gds` |
-| `make signoff` | all of the above, then `signoff run` and the own checks (`scripts/signoff.sh`) | |
+| `make signoff` | all of the above, then `signoff run`, the hand-off views and the own checks (`scripts/signoff.sh`), and the layout picture | |
+| `make views` | LEF abstract, Liberty models at SS and FF, SPEF, netlist, SDC of each mode and Vt counts, from the final database (see the integration notes) | `views/` |
 
 Placement and the later stages read `constraints/flow.sdc`, which is the functional SDC with
 `scan_en` and `test_mode` left free, so that the scan enable gets a buffer tree and the shift paths get
@@ -129,6 +127,8 @@ These cover what the sign-off command does not judge. Each has a bad input that 
 | Four-state reset run, RTL and final netlist (Icarus) | `tests/xcheck/run.sh [--netlist]` | `tests/cases/xcheck_unreset_busy.patch`, `--netlist --fault` |
 | Vt mix of the final netlist | `scripts/vt_count.py` | `tests/cases/vt_mix_slvt_heavy.v` |
 | Floorplan, pin order and scan targets | `make check-floorplan` | `tests/cases/south_pins_swapped.tcl` |
+| Hand-off views against the final DEF, the pin tables and the flat block's port timing | `make check-views` | `tests/cases/views_lef_pin_moved.py`, and the SS model taken as FF |
+| Hold buffers by the endpoint they delay (report, after the tree and global route) | `scripts/hold_buffers.tcl` | |
 | Port-register clock arrival against the mean (report) | `scripts/port_skew.tcl`, in the tree and route stages | |
 
 The SDCs set no slew limit of their own, so no own clock-slew script is needed. The sign-off command
