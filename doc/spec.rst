@@ -252,6 +252,9 @@ M4 to M7. The tree's root nets carry the builder's own non-default rule of doubl
 other rule is applied. The six memory clock pins are taken off the net before the tree is built and
 hung on the register tree afterwards, each by a buffer of its own beside the pin, fed from the net one
 level above the nearest register leaf, so that the memories see about the register insertion delay.
+A register that the builder leaves more than 20 um from its leaf buffer is moved to the nearest leaf
+of the same tree where that is less than half as far, since the clock wire alone would otherwise
+break the clock-pin slew limit.
 
 The clock arrival of each port register is measured against the mean register arrival by the flow's
 own report (``scripts/port_skew.tcl``) after the tree and after global routing. The table gives the
