@@ -62,18 +62,18 @@ may be driven from any domain.
 The block has its own clock tree behind each clock pin, and the port registers are clocked one
 insertion delay after the edge at the pin. The timing models carry that delay in their port figures
 and as clock tree path arcs, and the integrator balances the top's tree against it. Section 6 gives the
-mean register arrival and the offset of each port register from it at SS and FF. Every port register
-of ``clk`` is clocked 12 to 40 ps ahead of the mean.
+mean register arrival and the offset of each port register from it at SS and FF. Every register of a
+functional ``clk`` port is clocked 1 to 40 ps ahead of the mean.
 
 Because the input registers are clocked late, the block's inputs carry a large hold requirement at the
-pin (up to 271 ps at SS for the samples in run 09) and a negative setup requirement. A top register that launches
-into the block from the same clock edge meets hold only if its own clock arrives about one block
-insertion delay after the block's clock pin, or if its path is delayed by as much.
+pin (up to 276 ps at SS for the samples in run 10) and a negative setup requirement. A top register
+that launches into the block from the same clock edge meets hold only if its own clock arrives about
+one block insertion delay after the block's clock pin, or if its path is delayed by as much.
 
-The ``clk`` pin loads the top's clock net with about 15 fF, mostly the wire from the pin to the first
-buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 73 ps at SS
-to every register arrival in run 09 (sign-off's mean arrival of 450.2 ps, which includes it, against
-376.8 ps without it). The top should drive ``clk`` from a strong buffer close to the pin.
+The ``clk`` pin loads the top's clock net with about 16 fF, mostly the wire from the pin to the first
+buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 76 ps at SS
+to every register arrival in run 10 (sign-off's mean arrival of 458.9 ps, which includes it, against
+382.9 ps without it). The top should drive ``clk`` from a strong buffer close to the pin.
 
 2.2 Resets
 ----------
@@ -135,7 +135,7 @@ so that no stage is made again.
 
 The flow extracts with one rules file, the kit's ``rcx_patterns.rules``, at one process corner, as
 ``flow/extract.tcl`` does for the routed stages. ASAP7 has one set of extraction rules, so the one SPEF
-serves SS, TT and FF. For run 09 it equals the SPEF of the sign-off run line for line, apart from its date.
+serves SS, TT and FF. For run 10 it equals the SPEF of the sign-off run line for line, apart from its date.
 
 The SDC of each mode is read after the routed database and its parasitics and written out whole. Its
 port delays then name the register clock pin nearest the mean clock arrival as their reference pin, so
@@ -151,8 +151,8 @@ reads the functional SDC with ``set_driving_cell`` held off. The model generator
 of the clock port into every arc, and OpenSTA has no command that removes a driving cell once set.
 
 The model session reads the SDC before the SPEF. A load set after the SPEF is read is not seen until the
-SPEF is read again, and the outputs' 5 fF load then stays inside every clock-to-output (18 ps at SS on
-run 09).
+SPEF is read again, and the outputs' 5 fF load then stays inside every clock-to-output (15 to 19 ps at
+SS on run 10).
 
 The models carry the block's own wires and nothing else. ``write_timing_model`` sets aside the port
 delays, the output loads and the derates, so the arcs hold no on-chip variation, and the top applies its
@@ -162,9 +162,8 @@ clock-to-output per pin, the latest. For hold at the top on the block's outputs,
 clock-to-output of section 6 applies.
 
 The models must be timed with propagated clocks, as a top is after its tree. With ideal clocks OpenSTA
-takes the insertion delay out of the clock-to-output arcs (33.1 ps for 277.4 ps at FF on ``llr_valid``
-in run 09)
-and moves the checks by the clock tree path.
+takes the insertion delay out of the clock-to-output arcs (27.2 ps for 281.0 ps at FF on ``llr_valid``
+in run 10) and moves the checks by the clock tree path.
 
 5. View check
 =============
@@ -203,20 +202,23 @@ against the flat figures at FF, and must fail on the clock-to-output.
 
 The model and the flat figures are taken under the same conditions, so only two effects separate them.
 The model's values are printed to 0.00001 ps. Its clock-to-output tables start at 1.44 fF, and the
-wrapper's load of about 0.6 fF is reached by linear extrapolation. The tables' slope changes by 0.31 ps/fF
-between their first two intervals (3.67 and 3.36 ps/fF on ``llr_valid`` at SS in run 09), so
-extrapolating over 0.84 fF is within 0.3 ps. The tolerance is therefore 1 ps for setup, hold and clock-to-output alike.
+wrapper's load of about 0.6 fF is reached by linear extrapolation. In run 10 the tables' slope changes
+by 0.17 to 0.78 ps/fF between their first two intervals (3.67 and 3.36 ps/fF on the rise of
+``llr_valid`` at SS), so extrapolating over 0.84 fF is within 0.7 ps. The tolerance is therefore 1 ps
+for setup, hold and clock-to-output alike.
 
-The faults that the check is there to find are far larger. The clock port's driving cell adds about
-75 ps at SS to every clock-to-output, and a model of the other corner differs from the flat block by 132 ps or
-more in every clock-to-output. On run 09 the largest difference seen was 0.07 ps.
+The faults that the check is there to find are far larger. In run 10 the clock port's driving cell
+adds about 79 ps at SS to every clock-to-output of ``clk`` and 34 ps to those of ``pclk``, and a model
+of the other corner differs from the flat block by 129 ps or more in every clock-to-output. The largest
+difference seen on run 10 was 0.08 ps.
 
 6. Figures of the final database
 ================================
 
-The figures below are from run 09 (sign-off commit ``cdeba2e``, routing of ``928b14b``). They will be
-renewed from the final run. Port figures count from the clock edge at the block's pin, in ps, as the
-models give them; a positive setup is needed before the edge and a positive hold after it.
+The figures below are from run 10 (clean rebuild of ``c20805e``), with the hand-off views written from
+its final database by ``make views`` of ``7c00e17``. They will be renewed from the final run. Port
+figures count from the clock edge at the block's pin, in ps, as the models give them; a positive setup
+is needed before the edge and a positive hold after it.
 
 6.1 Timing, power and cells
 ---------------------------
@@ -227,42 +229,48 @@ or on the specification's per-macro power, and are estimates.
 =================================================  ====================  =================  ===  ===========================
 Figure                                             SS                    FF                 Run  Source
 =================================================  ====================  =================  ===  ===========================
-``clk`` mean register arrival                      376.8 ps              214.4 ps           09   port-register report, views
-``clk`` port registers against the mean            -39.5 to -23.9 ps     -23.9 to -12.5 ps  09   port-register report, views
-``pclk`` mean register arrival                     143.9 ps              78.8 ps            09   port-register report, views
-``pclk`` port registers against the mean           -22.9 to -0.7 ps      -12.3 to -1.0 ps   09   port-register report, views
-``clk`` clock tree path, earliest / latest         330.2 / 469.9 ps      185.8 / 255.5 ps   09   timing models
-``pclk`` clock tree path, earliest / latest        127.4 / 180.0 ps      70.0 / 88.7 ps     09   timing models
-``clk`` and ``pclk`` pin capacitance               15.2, 5.9 fF          15.7, 6.3 fF       09   timing models
-``clk`` mean arrival, BUFx2 driver and 5% OCV      450.2 ps              237.1 ps           09   sign-off, timing
-``clk`` register skew, port-register offset        79.9, 35.5 ps                            09   sign-off, clocks
-Samples, setup                                     -208 to -158 ps       -129 to -108 ps    09   flat figures, check-views
-Samples, hold                                      215 to 271 ps         136 to 156 ps      09   flat figures, check-views
-Strobes, setup                                     -196 to -151 ps       -124 to -106 ps    09   flat figures, check-views
-Strobes, hold                                      202 to 243 ps         130 to 149 ps      09   flat figures, check-views
-LLRs, clock-to-output, earliest to latest          480 to 544 ps         260 to 290 ps      09   flat figures, check-views
-APB inputs, setup                                  -19 to 100 ps         -16 to 38 ps       09   flat figures, check-views
-APB inputs, hold                                   8 to 58 ps            16 to 39 ps        09   flat figures, check-views
-APB outputs, clock-to-output, earliest to latest   257 to 341 ps         132 to 164 ps      09   flat figures, check-views
-Scan inputs, setup                                 -206 to 14 ps         -128 to -4 ps      09   flat figures, check-views
-Scan inputs, hold                                  20 to 255 ps          26 to 154 ps       09   flat figures, check-views
-Scan outputs, clock-to-output, earliest to latest  330 to 638 ps         168 to 331 ps      09   flat figures, check-views
-``rst_n`` and ``presetn``, setup                   -301, -82 ps          -174, -48 ps       09   flat figures, check-views
-Power, total (E)                                   44.86 mW                                 09   sign-off, power
-Power, clock tree                                  3.19 mW                                  09   sign-off, power
-Power, registers                                   3.39 mW                                  09   sign-off, power
-Power, logic                                       4.33 mW                                  09   sign-off, power
-Power, memories (E)                                33.95 mW                                 09   sign-off, power
-Power, memories by their Liberty (E)               18.95 mW                                 09   sign-off, each instance
-Power, leakage                                     0.96 mW                                  09   sign-off, power
-Cells of 55,801, RVT / LVT / SLVT                  53,184 / 1,739 / 878                     09   ``vt_count.py``, netlist
-Shares, RVT / LVT / SLVT                           95.3 / 3.1 / 1.6%                        09   ``vt_count.py``, netlist
+``clk`` mean register arrival                      382.9 ps              218.2 ps           10   port-register report, views
+``clk`` port registers against the mean            -39.7 to -8.2 ps      -22.2 to -1.1 ps   10   port-register report, views
+``pclk`` mean register arrival                     141.9 ps              77.6 ps            10   port-register report, views
+``pclk`` port registers against the mean           -22.5 to +0.3 ps      -12.0 to -0.2 ps   10   port-register report, views
+``clk`` clock tree path, earliest / latest         325.7 / 474.0 ps      184.5 / 262.9 ps   10   timing models
+``pclk`` clock tree path, earliest / latest        125.3 / 179.3 ps      68.6 / 88.4 ps     10   timing models
+``clk`` and ``pclk`` pin capacitance               16.0, 5.3 fF          16.4, 5.8 fF       10   timing models
+``clk`` mean arrival, BUFx2 driver and 5% OCV      458.9 ps              241.6 ps           10   sign-off, timing
+``clk`` register skew, port-register offset        90.1, 32.9 ps                            10   sign-off, clocks
+Samples, setup                                     -221 to -142 ps       -138 to -108 ps    10   flat figures, check-views
+Samples, hold                                      203 to 276 ps         139 to 167 ps      10   flat figures, check-views
+Strobes, setup                                     -193 to -143 ps       -123 to -104 ps    10   flat figures, check-views
+Strobes, hold                                      194 to 238 ps         131 to 149 ps      10   flat figures, check-views
+LLRs, clock-to-output, earliest to latest          488 to 587 ps         265 to 309 ps      10   flat figures, check-views
+APB inputs, setup                                  -9 to 94 ps           -12 to 36 ps       10   flat figures, check-views
+APB inputs, hold                                   11 to 48 ps           15 to 34 ps        10   flat figures, check-views
+APB outputs, clock-to-output, earliest to latest   250 to 341 ps         128 to 163 ps      10   flat figures, check-views
+Scan inputs, setup                                 -213 to 19 ps         -129 to -1 ps      10   flat figures, check-views
+Scan inputs, hold                                  21 to 272 ps          24 to 157 ps       10   flat figures, check-views
+Scan outputs, clock-to-output, earliest to latest  333 to 838 ps         170 to 454 ps      10   flat figures, check-views
+``rst_n`` and ``presetn``, setup                   -315, -80 ps          -184, -47 ps       10   flat figures, check-views
+Power, total (E)                                   44.87 mW                                 10   sign-off, power
+Power, clock tree                                  3.20 mW                                  10   sign-off, power
+Power, registers                                   3.38 mW                                  10   sign-off, power
+Power, logic                                       4.34 mW                                  10   sign-off, power
+Power, memories (E)                                33.96 mW                                 10   sign-off, power
+Power, memories by their Liberty (E)               18.96 mW                                 10   sign-off, each instance
+Power, leakage                                     0.96 mW                                  10   sign-off, power
+Cells of 54,345, RVT / LVT / SLVT                  51,744 / 1,725 / 876                     10   ``vt_count.py``, netlist
+Shares, RVT / LVT / SLVT                           95.2 / 3.2 / 1.6%                        10   ``vt_count.py``, netlist
 =================================================  ====================  =================  ===  ===========================
 
 Arrivals from the port-register report and the models have no clock-port driver and no derate. Power is
 that of the sign-off workload (``test=workload``, mode ``func``, SS), whose activity comes from a
-simulation without cell delays, so glitches are left out. The groups add up to the total. Scan ports
-are timed here in ``func`` mode, in which the chains do not shift.
+simulation without cell delays, so glitches are left out. The groups add up to the total before
+rounding. Scan ports are timed here in ``func`` mode, in which the chains do not shift.
+
+The port-register offset is the sign-off item of mode ``func`` at SS, which also counts the registers
+behind the scan ports that the port-register report leaves out. In run 10 its largest offset is that
+of the register behind ``scan_out[6]``, which is clocked 32.9 ps after the mean. The sign-off figure
+``port_skew_ns`` (53.8 ps in run 10) is that of mode ``shift``, in which ``scan_en`` is timed, so
+every register of ``clk`` counts as a port register under a bound of 500 ps.
 
 6.2 Vt counts by unit
 ---------------------
@@ -275,29 +283,29 @@ clock tree (with the tree builder's dummy loads) and the buffers on port nets ar
 ============  ======  ======  =====  ====  ==========  ===
 Unit          Cells   RVT     LVT    SLVT  SLVT share  Run
 ============  ======  ======  =====  ====  ==========  ===
-reader_align  3,538   3,522   11     5     0.1%        09
-conv_layer    12,758  12,613  114    31    0.2%        09
-fusion_layer  23,580  22,797  602    181   0.8%        09
-output_layer  10,194  8,907   784    503   4.9%        09
-zone_ctrl     2,315   2,257   48     10    0.4%        09
-reg_file      1,015   827     110    78    7.7%        09
-apb_bridge    1,050   1,008   36     6     0.6%        09
-reset_sync    11      11      0      0     0.0%        09
-top level     104     104     0      0     0.0%        09
-clock tree    1,078   981     33     64    5.9%        09
-port buffers  158     157     1      0     0.0%        09
-Total         55,801  53,184  1,739  878   1.6%        09
+reader_align  3,449   3,435   11     3     0.1%        10
+conv_layer    12,197  12,104  74     19    0.2%        10
+fusion_layer  23,207  22,331  646    230   1.0%        10
+output_layer  10,067  8,824   769    474   4.7%        10
+zone_ctrl     2,056   1,997   45     14    0.7%        10
+reg_file      972     816     92     64    6.6%        10
+apb_bridge    1,046   999     40     7     0.7%        10
+reset_sync    9       9       0      0     0.0%        10
+top level     103     103     0      0     0.0%        10
+clock tree    1,081   969     47     65    6.0%        10
+port buffers  158     157     1      0     0.0%        10
+Total         54,345  51,744  1,725  876   1.6%        10
 ============  ======  ======  =====  ====  ==========  ===
 
 7. Memory power
 ===============
 
 The specification's estimates for the memories add to 15 mW (4 mW for each line buffer and 1 mW for
-each zone memory), but run 09 gives 34.0 mW of its 44.9 mW to them. The sign-off power check adds the
+each zone memory), but run 10 gives 34.0 mW of its 44.9 mW to them. The sign-off power check adds the
 specification's estimate to each instance on top of what the macro's Liberty states, so the memories
 are counted twice.
 
-The Liberty part is 3.16 mW per macro, 18.95 mW for the six. Both kit views (fakeram7_256x32 and
+The Liberty part is 3.16 mW per macro, 18.96 mW for the six. Both kit views (fakeram7_256x32 and
 fakeram7_64x256) state an internal energy of 1.345 pJ on each rise and each fall of the clock pin, with
 no condition on the chip enable, and a leakage of 128.9 uW. At 1.125 GHz the clock pin alone draws 2 x
 1.345 pJ x 1.125 GHz = 3.03 mW in every macro, whether it is read, written or idle. The values are the
@@ -307,7 +315,7 @@ buffers, which are enabled on every valid pair.
 
 Neither part is a measured figure. Until the memories have characterized views, the memory power of the
 block is taken as the specification's 15 mW, an estimate, and the block's total as about 26 mW
-(44.9 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 09 works from the same 44.9 mW,
+(44.9 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 10 works from the same 44.9 mW,
 which is the safe side.
 
 8. Estimates and unchecked items
