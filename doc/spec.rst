@@ -258,15 +258,16 @@ break the clock-pin slew limit.
 
 The clock arrival of each port register is measured against the mean register arrival by the flow's
 own report (``scripts/port_skew.tcl``) after the tree and after global routing. The table gives the
-signed-off figures of run 08b.
+signed-off figures of run 11.
 
 ================================  ===================  ================
 Figure                            Value                Limit
 ================================  ===================  ================
-Mean register latency, clk, SS    446 ps
-Register clock skew, clk, SS      89 ps
-Port-register offset, worst       13.2 ps              44.5 ps
-Clock-pin slew, worst, TT         59.6 ps              60 ps
+Mean register latency, clk, SS    454 ps
+Register clock skew, clk, SS      86 ps
+Port-register offset, worst       33.5 ps              44.5 ps
+Clock-pin slew, worst, TT         26.7 ps              60 ps
+Registers moved to a nearer leaf  22
 ================================  ===================  ================
 
 7. Memories

@@ -15,8 +15,8 @@ Runs 08 and 08b reuse the placement, tree and routing of run 07, and run 08's DR
 router rule markers that the sign-off check found after its patch wires were lost. Run 09's
 routed stages are those of ``928b14b``. Run 10a took run 07's global placement through the tree and
 global routing with the chains stitched again by clock group, and its hold is the flow's own at SS and
-FF. Run 10 is one ``make signoff`` from a clean checkout with an empty build folder, and its slacks are
-the sign-off command's.
+FF. Runs 10 and 11 are each one ``make signoff`` from a clean checkout with an empty build folder, and
+their slacks are the sign-off command's.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -33,6 +33,7 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 09   GDS, full sign-off          beb371f  +2.2    0        +2.7   0         0      7,044       55,801  95.3% / 3.1% / 1.6%    ``09_hold_both_corners.rst``
 10a  global route                c20805e  +6.7    0        +20.0  0         --     --          --      --                     ``10_clean_rebuild.rst``
 10   GDS, full sign-off, clean   c20805e  +0.9    0        +13.7  0         0      6,945       54,345  95.2% / 3.2% / 1.6%    ``10_clean_rebuild.rst``
+11   GDS, SIGNOFF PASS, clean    7c00e17  +0.4    0        +15.6  0         0      6,938       54,278  95.3% / 3.1% / 1.6%    ``11_signed_off.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

@@ -6,16 +6,16 @@ girasol_det,bench_llrs_per_cycle,2
 girasol_det,bench_offsets_latency_cycles,13
 girasol_det,bench_stream_end_ns,18147.3
 girasol_det,bench_stream_start_ns,12156.3
-girasol_det,cell_area_um2,6944.95
+girasol_det,cell_area_um2,6938.2
 girasol_det,core_area_um2,22861.4
 girasol_det,die_area_um2,24270.5
 girasol_det,excepted_endpoints,594
 girasol_det,exceptions,13
-girasol_det,hold_slack_ns,0.013726
+girasol_det,hold_slack_ns,0.015645
 girasol_det,max_delays_ns,5.889
 girasol_det,period_ns,0.889
-girasol_det,power_mw,44.8709
-girasol_det,setup_slack_ns,0.000864
+girasol_det,power_mw,44.8453
+girasol_det,setup_slack_ns,0.000435
 girasol_det,synth_cells,52073
 girasol_det,timed_endpoints,23418
-girasol_det,wire_length_um,375250
+girasol_det,wire_length_um,373269

@@ -11,51 +11,73 @@ with six SRAM macros.
 
 ![Final layout](runs/layout_final.png)
 
-The final layout above (220.32 x 110.16 um) is run 10's, from a clean checkout of `c20805e`, drawn by
+The final layout above (220.32 x 110.16 um) is run 11's, from a clean checkout of `7c00e17`, drawn by
 `scripts/layout_png.py`: standard cells coloured by unit, the six macros named, the south and west
 pins marked, supply straps and routing left out.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `2f172b1` (FUSION_WIDTH = 5), and the
-outline that it gives is fixed: a die of 220.32 x 110.16 um with a core of 216.00 x 105.84 um, 52.3%
-at the floorplan (see the specification, section 9). Run 10 was one `make signoff` from a clean
-checkout of `c20805e` with an empty build folder, in one piece (158 minutes). The sign-off command
-passed 25 checks, among them setup and hold in both modes at SS, TT and FF, Liberty slew, port
-buffers, LVS, DRC, routing, IR drop, equivalence, gate-level simulation, crossings, coverage and
-mutants, and every own check passed on its final netlist and database. It failed on one clock pin,
-whose wire from a leaf buffer 41 um away gave 99.2 ps of slew at TT against the 60 ps bar, and on the
-pending row of the Liberty slew miss of run 09, which run 10 no longer had. The tree stage's fix for
-the far register is in `7c00e17`, and run 11, the same clean rebuild of that commit, is the next
-result (see `runs/`).
+The design is **signed off**: run 11, one `make signoff` from a clean checkout of `7c00e17` with an
+empty build folder, in one piece, gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every own check passed on its final netlist
+and database. The RTL is frozen at commit `2f172b1` (FUSION_WIDTH = 5), and the outline that it gives
+is fixed: a die of 220.32 x 110.16 um with a core of 216.00 x 105.84 um, 52.3% at the floorplan (see
+the specification, section 9). Run 10, the same clean rebuild of `c20805e`, had failed on one clock
+pin only, a register that the tree builder had clustered with a leaf buffer 41 um away; the tree stage
+of `7c00e17` moves such registers to a nearer leaf (see `runs/`).
 
 The targets against the measured results are given below. Each figure names the run and the commit
 that made it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bit-exact against the model, sustained workload | every LLR | every LLR of 12 runs, RTL and both netlists | run 10, `c20805e` | met |
-| Throughput | 2.0 LLRs per cycle | 2.000 | run 10, `c20805e` | met |
-| Latency | at most 14 cycles | 13 | run 10, `c20805e` | met |
-| Coverage | 90% lines and branches | 100% lines, 99.3% branches | run 10, `c20805e` | met |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 10, `c20805e` | met |
-| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +0.9 ps at SS, +180.9 ps at TT, +262.9 ps at FF | run 10, `c20805e` | met |
-| Hold, every corner, both modes | slack >= 0 | +13.7 ps at FF, +25.0 ps at TT, +41.3 ps at SS | run 10, `c20805e` | met |
-| Shift mode at 100 MHz, setup, scan enable timed | slack >= 0 | +467.1 ps at SS | run 10, `c20805e` | met |
-| Clock-pin slew at TT | 60 ps | 99.2 ps at one pin of 4,287 | run 10, `c20805e` | open, fix in `7c00e17` |
-| Port-register offset from the mean | 44.5 ps | 32.9 ps | run 10, `c20805e` | met |
-| Port buffers | every switching port | every port | run 10, `c20805e` | met |
-| Liberty slew at SS | 320 ps | 269.7 ps | run 10, `c20805e` | met |
-| Outline | 2:1 at 53% | 220.32 x 110.16 um die (24,270 um2), 52.3% at the floorplan | run 10, `c20805e` | met, fixed |
-| Cells | about 52,000 (estimate) | 52,073 synthesized, 54,345 routed | run 10, `c20805e` | recorded |
-| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.2%, RVT 95.2% (own script on the final netlist) | run 10, `c20805e` | met |
-| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 10, `c20805e` | met |
-| DRC, LVS, routing | no marker | 0, passed, 0 | run 10, `c20805e` | met |
-| Power, functional workload at SS | recorded | 44.9 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 10, `c20805e` | recorded |
-| Scan shift, four-state reset, Vt count, floorplan and pin order (own checks) | pass | pass on the final netlist and database, each also failing on its bad input | run 10, `c20805e` | met |
+| Bit-exact against the model, sustained workload | every LLR | every LLR of 12 runs, RTL and both netlists | run 11, `7c00e17` | met |
+| Throughput | 2.0 LLRs per cycle | 2.000 | run 11, `7c00e17` | met |
+| Latency | at most 14 cycles | 13 | run 11, `7c00e17` | met |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | run 11, `7c00e17` | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 11, `7c00e17` | met |
+| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +0.4 ps at SS, +190.7 ps at TT, +266.3 ps at FF | run 11, `7c00e17` | met |
+| Hold, every corner, both modes | slack >= 0 | +15.6 ps at FF, +26.3 ps at TT, +35.1 ps at SS | run 11, `7c00e17` | met |
+| Shift mode at 100 MHz, setup, scan enable timed | slack >= 0 | +478.2 ps at SS | run 11, `7c00e17` | met |
+| Clock-pin slew at TT | 60 ps | 26.7 ps | run 11, `7c00e17` | met |
+| Port-register offset from the mean | 44.5 ps | 33.5 ps | run 11, `7c00e17` | met |
+| Port buffers | every switching port | every port | run 11, `7c00e17` | met |
+| Liberty slew at SS | 320 ps | 282.2 ps | run 11, `7c00e17` | met |
+| Outline | 2:1 at 53% | 220.32 x 110.16 um die (24,270 um2), 52.3% at the floorplan | run 11, `7c00e17` | met, fixed |
+| Cells | about 52,000 (estimate) | 52,073 synthesized, 54,278 routed | run 11, `7c00e17` | recorded |
+| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.1%, RVT 95.3% (own script on the final netlist) | run 11, `7c00e17` | met |
+| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 11, `7c00e17` | met |
+| DRC, LVS, routing | no marker | 0, passed, 0 | run 11, `7c00e17` | met |
+| Power, functional workload at SS | recorded | 44.8 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 11, `7c00e17` | recorded |
+| Scan shift, four-state reset, Vt count, floorplan and pin order, hand-off views (own checks) | pass | pass on the final netlist and database, each also failing on its bad input (12 passed, 0 failed) | run 11, `7c00e17` | met |
 
 Memory timing rests on the kit's typical-only views of the two SRAMs, and memory power on Liberty and
 the specification's per-macro estimates, so both are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit `7c00e17`, signed off by run 11 on 2026-12-25. One `make signoff` from a clean
+checkout of that commit, with an empty build folder, built the block to GDS, ran the sign-off command
+(SIGNOFF PASS, 27 passed), built the hand-off views and passed their check, and passed every own
+check (`signoff: 12 passed, 0 failed`, 171 minutes in all). `signoff run signoff/girasol_det.toml
+--release` on that build then gave **SIGNOFF PASS** with 28 checks passed and nothing open (lock,
+frozen, antenna, rebuilt, levels and faults not applicable; the lock check has no lock folder beside a
+clean clone, and the locked limits were compared in this checkout with `signoff lock`).
+
+| Figure | Run 11 |
+|---|---|
+| Setup at SS / hold at FF | +0.4 ps / +15.6 ps |
+| Clock-pin slew at TT, port-register offset | 26.7 ps, 33.5 ps |
+| Liberty slew at SS | 282.2 ps (limit 320 ps) |
+| Cells, cell area, die | 54,278, 6,938 um2, 220.32 x 110.16 um |
+| RVT / LVT / SLVT | 95.3 / 3.1 / 1.6% |
+| Power at SS on the workload, IR drop | 44.8 mW (34.0 mW memories, estimate), 1.65% |
+| Throughput, latency | 2.000 LLRs per cycle, 13 cycles |
+
+The hand-off views (GDS, routed database, LEF abstract, Liberty models at SS and FF, netlist, SPEF,
+SDC of each mode, Vt counts) are built by `make views` into `build/girasol_det/views/` and are not
+committed. Memory timing and power rest on the SRAMs' typical-only views and the specification's
+per-macro estimates, and stay estimates.
 
 ## Tools
 
