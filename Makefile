@@ -219,12 +219,13 @@ check-floorplan-fault: $(RESULTS)/4_1_global.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean checkout to GDS, then the sign-off command and the own checks.
-# RECORD=1 renews runs/signoff.csv.
+# From a clean checkout to GDS, then the ECO, the sign-off command on both
+# levels and the own checks. RECORD=1 renews runs/signoff.csv.
 .PHONY: signoff vt-count
 signoff: $(RESULTS)/6_final.gds
 	RECORD=$(RECORD) scripts/signoff.sh; status=$$?; \
-	    $(MAKE) --no-print-directory layout LAYOUT_PNG=$(RESULTS)/layout_final.png; exit $$status
+	    $(MAKE) --no-print-directory layout LAYOUT_PNG=$(RESULTS)/layout_final.png; \
+	    $(MAKE) --no-print-directory layout LAYOUT_ODB=$(ECO1)/6_final.odb LAYOUT_PNG=$(ECO1)/layout_final.png; exit $$status
 
 vt-count: $(RESULTS)/6_final.odb
 	$(PYTHON) scripts/vt_count.py $(RESULTS)/6_final.v
@@ -359,3 +360,83 @@ check-views-fault: $(VIEW_CHECK)/flat_FF.tsv
 	else \
 	    tail -5 $(VIEW_CHECK)/fault/model.log; echo "check_views failed, but not on the clock-to-output"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+# Release 1.0's sources and stages above stay as they are. The ECO's RTL and
+# testbench are a patched copy in its own folder, and its stage edits release
+# 1.0's final database. The release's own finish, GDS and view steps then run
+# on the ECO's folder, with its stage taken as given (-o).
+ECO1       := build/girasol_det_eco1
+ECO1_PATCH := eco/girasol_det_eco1.patch
+ECO1_RTL    = $(addprefix $(ECO1)/src/,$(RTL_FILES))
+ECO1_MAKE   = $(MAKE) --no-print-directory RESULTS=$(ECO1)
+ECO1_TIMED  = /usr/bin/time -a -o $(ECO1)/logs/run_times.txt -f "$@ %e s %M kB"
+
+INPUTS_eco1_src   = $(ECO1_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv
+INPUTS_eco1_synth = $(ECO1)/src/patched flow/settings.tcl flow/synth.tcl flow/common.tcl
+INPUTS_eco1_stage = $(RESULTS)/6_final.odb eco/eco1.tcl eco/eco1_route.py flow/settings.tcl flow/common.tcl
+
+$(ECO1)/stamps/eco1_synth.sum: $(ECO1)/src/patched
+$(ECO1)/stamps/eco1_stage.sum: $(RESULTS)/6_final.odb
+
+$(ECO1)/stamps/%.sum: FORCE
+	@mkdir -p $(ECO1)/stamps $(ECO1)/logs
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+.PHONY: eco1-src eco1-synth eco1-stage eco1 eco1-views eco1-check-views
+eco1-src:   $(ECO1)/src/patched
+eco1-synth: $(ECO1)/1_synth.v
+eco1-stage: $(ECO1)/5_4_eco.odb
+
+$(ECO1)/src/patched: $(ECO1)/stamps/eco1_src.sum
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src
+	cp -r rtl tb $(ECO1)/src/
+	patch -s -p1 -d $(ECO1)/src < $(ECO1_PATCH)
+	touch $@
+
+# The patched RTL synthesized as the release was: the sign-off's reference
+# netlist for the ECO's equivalence proof
+$(ECO1)/1_synth.v: $(ECO1)/stamps/eco1_synth.sum
+	RTL_FILES="$(ECO1_RTL)" RESULTS=$(ECO1) $(ECO1_TIMED) $(YOSYS) -q -l $(ECO1)/logs/1_synth.log -c flow/synth.tcl \
+	    > /dev/null || { tail -20 $(ECO1)/logs/1_synth.log; exit 1; }
+
+# The edit, then the routing of the touched nets with every other wire held
+$(ECO1)/5_4_eco.odb: $(ECO1)/stamps/eco1_stage.sum
+	@mkdir -p $(ECO1)/reports
+	RESULTS=$(ECO1) RELEASE=$(RESULTS) $(ECO1_TIMED) $(OPENROAD) -no_init -exit eco/eco1.tcl \
+	    > $(ECO1)/logs/eco1_edit.log 2>&1 || { tail -30 $(ECO1)/logs/eco1_edit.log; exit 1; }
+	RESULTS=$(ECO1) $(ECO1_TIMED) $(OPENROAD) -python -no_init eco/eco1_route.py \
+	    > $(ECO1)/logs/eco1_route.log 2>&1 || { tail -30 $(ECO1)/logs/eco1_route.log; exit 1; }
+	@grep -h "^ECO1" $(ECO1)/logs/eco1_edit.log $(ECO1)/logs/eco1_route.log
+
+# Filler, final database and GDS by the release's own steps, then the timing
+# around the changed logic before and after
+eco1: $(ECO1)/5_4_eco.odb $(ECO1)/1_synth.v
+	$(ECO1_MAKE) -o $(ECO1)/5_4_eco.odb gds
+	$(MAKE) --no-print-directory eco1-report
+
+.PHONY: eco1-report
+eco1-report: $(ECO1)/reports/eco1_timing.txt $(ECO1)/reports/release_timing.txt
+	@grep -H "^REPORT" $^
+
+$(ECO1)/reports/eco1_timing.txt: $(ECO1)/6_final.odb eco/eco1_report.tcl
+	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/eco1_final.spef $(OPENROAD) -no_init -exit eco/eco1_report.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(ECO1)/reports/release_timing.txt: $(RESULTS)/6_final.odb eco/eco1_report.tcl
+	@mkdir -p $(ECO1)/reports
+	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/release_final.spef $(OPENROAD) -no_init -exit eco/eco1_report.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+eco1-views: eco1
+	$(ECO1_MAKE) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.gds views
+
+eco1-check-views: eco1-views
+	$(ECO1_MAKE) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.gds check-views check-views-fault

@@ -62,3 +62,42 @@ S2    medium    A zone write in flight when ``rst_n``       Stated: such a write
 ====  ========  ==========================================  ==========================================  ==========================
 
 S1 and S2 are the cases of the second review.
+
+2. Review of ECO 1
+==================
+
+ECO 1 gives the APB slave's main reset synchronizer no reset, so that the slave's view of the main
+reset stays current while ``presetn`` is in effect (Girasol-DET Interface Specification, section 5.1).
+The change alters the bridge at a clock-domain crossing and a reset edge, so it was reviewed by a
+reviewer who had no part in it and got only the requirements, the specification, the interface and the
+change. The reviewer worked cases by hand and in a behavioural simulation of the bridge alone: each
+reset alone and both in either release order at their minimum lengths, every phase of the handshake at
+a reset edge, excursions to ``shift`` mode with random scan data and back, and a four-state power-up.
+No case broke the change. The findings are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==========================
+Ref   Severity  Failing case                                Fix, or reason for none                     Covered by
+====  ========  ==========================================  ==========================================  ==========================
+E1    medium    The ``clk`` side answers a zone write and   Stated by what the slave sees first         ``reset_main`` (``rst_n``
+                ``rst_n`` takes effect less than about one  (interface 5, spec 6.4). The same in        in each cycle of a zone
+                ``pclk`` period later. The reset clears     release 1.0; the ECO does not change the    write, either outcome
+                the acknowledge before the slave samples    assertion of ``rst_n``, and the             allowed)
+                it, so the transfer ends with               acknowledge is lost by design of the
+                ``apb_pslverr`` with the memory written.    reset.
+E2    low       ``clk`` starts 15 ns or more after          Stated: ``clk`` must run for at least 2     four-state run (clocks
+                ``presetn`` is released. The free-running   periods before ``presetn`` is released      from time 0); a late
+                copy of the main reset is unknown and the   (interface 5).                              ``clk`` start is not run
+                four-state run holds the slave unknown.
+E3    low       The reset table gives 3 ``pclk`` + 3        Stated that section 5.1 narrows the rule    ``reset_rise``
+                ``clk`` periods to the first transfer       and that the table's rule is the one to
+                after ``rst_n``, and section 5.1            design software to (interface 5.1).
+                completes from 1 ``pclk`` + 3 ``clk``.
+E4    low       "The view at edge k" was ambiguous, and     Reworded: the slave acts at edge k on the   ``reset_rise`` (end edge
+                the 4-period end bound counted to a         sample of edge k - 2; ``apb_pready`` rises  P0 + 2 judged)
+                different edge than section 5.1.            within the 4 periods (interface 5, 5.1).
+E5    low       The RTL comment said the slave never        Comment reworded in the ECO's patch.        none needed
+                starts a transfer; it accepts it and holds
+                the request.
+E6    low       The change was shown against the frozen     It is carried as a patch in ``eco/``        ECO 1 sign-off run
+                release 1.0 RTL.                            applied to a copy, as the ECO's own level.
+====  ========  ==========================================  ==========================================  ==========================

@@ -151,7 +151,7 @@ transfer starts at the first ``pclk`` edge at which ``apb_psel`` is high and the
 in the cycle in which ``apb_pready`` is high. ``apb_pready`` is high for exactly one cycle per transfer,
 at most 6 ``pclk`` cycles after the setup phase when ``clk`` runs at 889 ps. ``apb_prdata`` carries read
 data only in that cycle of a read without error and is zero otherwise. ``apb_pslverr`` is high only in the
-``apb_pready`` cycle of a failed transfer, which has no effect apart from the cases of section 5.1.
+``apb_pready`` cycle of a failed transfer, which has no effect apart from the reset cases of section 5.
 
 4.1 Address map
 ---------------
@@ -289,18 +289,57 @@ Reset         Minimum low time             First transfer accepted after the res
                                            third ``pclk`` edge at which ``presetn`` is high, or later
 ============  ===========================  ================================================================
 
-A transfer in flight when ``rst_n`` takes effect ends in one of two ways. If the ``clk`` side had
-already answered it, it ends without error and has taken effect. Otherwise it ends with ``apb_pslverr``,
-at the latest 4 ``pclk`` periods after the reset took effect, and has no effect on the registers; a zone
-write among these may already have written the memory. Software rewrites that word after the reset.
+A transfer in flight when ``rst_n`` takes effect ends in one of two ways. If the slave sees the
+``clk`` side's acknowledge before it sees the reset, the transfer ends without error and has taken
+effect. Otherwise it ends with ``apb_pslverr``, with ``apb_pready`` rising at the latest 4 ``pclk``
+periods after the reset took effect. The reset clears the registers, so such a transfer leaves none
+changed, but the ``clk`` side may have answered it just before the reset cleared the acknowledge, and a
+zone write among these may already have written the memory. Software rewrites that word after the reset.
+
+Both clocks must run while the resets are applied, and ``clk`` must run for at least 2 periods before
+``presetn`` is released, so that the slave's copy of the main reset (section 5.1) is known.
 
 5.1 Transfers at the end of the main reset
 ------------------------------------------
 
-The slave learns the state of the main reset through a two-flop synchronizer of its own, which
-``presetn`` clears to "not in reset". After ``presetn`` the slave therefore acts on a main reset that is
+The slave learns the state of the main reset through a two-flop synchronizer of its own. From release
+1.1 this synchronizer has no reset, so it follows the main reset while ``presetn`` is in effect as well,
+and the slave acts at ``pclk`` edge k on the internal main reset as sampled at edge k - 2. The slave
+raises the request of a transfer only while that sample shows the main reset ended, and ends the transfer
+with ``apb_pslverr`` if it shows the reset before the request has risen. A transfer set up at P0 therefore
+ends with ``apb_pslverr`` exactly when the sample taken at P0 - 1 shows the main reset.
+
+The outcome of a transfer set up at ``pclk`` edge P0 is given in the table below by the time at which
+``rst_n`` rises. It holds for either release order of the two resets, and P0 may be any edge at which
+the slave accepts a transfer, which is from the third ``pclk`` edge at which ``presetn`` is high. P0 - 1 is
+the ``pclk`` edge before P0, and P0 + n the n-th edge after it, at which the master samples ``apb_pready``
+high. The table narrows the rule of section 5 for ``rst_n`` (3 ``pclk`` + 3 ``clk`` periods), which
+remains the one to design software to.
+
+======================================================  ================================================
+``rst_n`` rose                                          Outcome
+======================================================  ================================================
+3 or more ``clk`` periods before P0 - 1                 Completes as any other transfer, without
+                                                        ``apb_pslverr``, and has taken effect
+Less than 1 ``clk`` period before P0 - 1, or later      Ends at P0 + 2 with ``apb_pslverr`` and no effect
+Between these times                                     Either of the above
+======================================================  ================================================
+
+In every case a transfer that ends with ``apb_pslverr`` has had no effect on any register, zone memory
+word or commit, and a transfer that ends without it has taken effect, so a read afterwards returns the
+value written. The main reset ends at the second ``clk`` edge at which ``rst_n`` is high, which gives the
+bounds of the first two rows.
+
+5.2 Release 1.0 behaviour
+-------------------------
+
+Release 1.0 cleared the slave's main reset synchronizer with ``presetn`` to "not in reset", and its
+outcome differs from section 5.1 when ``presetn`` is released before ``rst_n``. It is kept here for
+systems that carry release 1.0.
+
+After ``presetn`` the release 1.0 slave acts on a main reset that is
 still in effect only from the fifth ``pclk`` edge at which ``presetn`` is high, and a transfer set up
-at either of the first two edges that the table above allows can meet the end of ``rst_n`` before the
+at either of the first two edges that the reset table in section 5 allows can meet the end of ``rst_n`` before the
 slave has seen the main reset. This happens when both resets are applied and ``presetn`` is
 released first.
 
@@ -325,7 +364,7 @@ first after the reset has ended, and is then ignored (Girasol-DET Design Specifi
 The transfer has no effect, whenever ``rst_n`` rises after that ``clk`` edge. In the third row the ``clk`` side
 can perform the transfer after its own reset has ended, while the slave, which has meanwhile seen the
 reset, still ends it with ``apb_pslverr``. Software that releases ``presetn`` before ``rst_n`` should
-therefore wait for the first transfer that the table above accepts after ``rst_n``, or treat a write
+therefore wait for the first transfer that the reset table in section 5 accepts after ``rst_n``, or treat a write
 that failed in this window as unknown and repeat it.
 
 6. Scan

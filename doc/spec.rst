@@ -214,6 +214,17 @@ at most 6 ``pclk`` cycles after its setup phase.
 After the main reset the ``clk`` side ignores the request until it has seen it low, so a request left
 high across a reset is never performed by the new state.
 
+The slave's copy of the main reset passes a two-flop synchronizer that, from release 1.1, has no reset,
+so it follows the main reset while ``presetn`` is in effect too. At each ``pclk`` edge the slave sees the
+main reset as sampled at the edge before. It raises a transfer's request only while that copy shows the
+reset ended, and ends the transfer with ``apb_pslverr`` while the copy shows the reset and the request
+has not risen. A request therefore rises at least one ``pclk`` period (11 ``clk`` periods) after the
+main reset has ended, when the ``clk`` side has seen the request low and is armed, so every request that
+rises is performed and answered. Release 1.0 cleared this synchronizer with ``presetn`` to "not in
+reset". After ``presetn`` its slave could then raise a request while the main reset was still in
+effect, and end with ``apb_pslverr`` a transfer that the ``clk`` side performed once its own reset had
+ended (Girasol-DET Interface Specification, section 5.2).
+
 6.3 Reset minimum lengths
 -------------------------
 
@@ -233,13 +244,21 @@ acknowledge again. The reset takes effect within 2 ``pclk`` cycles, and the ``cl
 B = 8 ``clk`` cycles (7.1 ns) after the request falls. The minimum low time of ``presetn`` is therefore
 4 ``pclk`` periods (40 ns), which leaves at least 2 ``pclk`` periods of internal reset.
 
+The slave's copy of the main reset runs through ``presetn``, so at the slave's first edge out of reset it
+has sampled the main reset at least twice within the 4 ``pclk`` periods of ``presetn``, and it is valid
+from that edge. Both minimum lengths and the first transfers accepted after each reset are therefore
+the same in release 1.1 as in release 1.0. At power-up the copy is known once ``pclk`` has sampled a
+known main reset twice, which ``rst_n`` gives 2 ``clk`` cycles after it is seen low.
+
 6.4 Reset outcomes
 ------------------
 
 While ``rst_n`` is in effect, samples and strobes are ignored, ``llr_valid`` is low, and every APB
-transfer that the ``clk`` side has not answered ends with ``apb_pslverr`` and no effect on the registers,
-within 4 ``pclk`` periods of the reset taking effect. A transfer that the ``clk`` side answered before the
-reset ends without error, and a zone write that was in flight may already have written the memory. While ``presetn`` is in effect the main
+transfer whose acknowledge the slave has not seen ends with ``apb_pslverr`` and no effect on the
+registers, with ``apb_pready`` rising within 4 ``pclk`` periods of the reset taking effect. The reset
+clears the acknowledge, so one raised less than about 2 ``pclk`` periods before it may never be seen.
+A transfer whose acknowledge the slave saw first ends without error, and a zone write that was in flight
+may already have written the memory. While ``presetn`` is in effect the main
 domain runs on, ``apb_pready`` is low, and a transfer cut off by the reset may or may not take effect.
 Register contents and the zone memories survive ``presetn``.
 

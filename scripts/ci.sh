@@ -74,6 +74,15 @@ step vt_count_fault python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function finish $function_pid "$out/signoff_function_run.log"
 
+# The same for ECO 1's patched copy of the RTL and testbench, then its
+# constraints on the patched RTL's synthesized netlist, while the flow runs on
+step eco1_src make --no-print-directory eco1-src
+step signoff_function_eco1 signoff run signoff/girasol_det_eco1.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff_function_eco1 -j 6
+step eco1_synth make --no-print-directory eco1-synth
+step signoff_early_eco1 signoff run signoff/girasol_det_eco1.toml --early build/girasol_det_eco1/1_synth.v \
+  --out build/ci/signoff_early_eco1 -j 6
+
 # Flow through global placement, with the floorplan check and its bad case
 step flow finish $flow_pid "$out/flow_run.log"
 echo "flow and signoff_function: $((SECONDS - flow_start)) s from their start"

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Sign-off command and own checks on the final design
+# Sign-off and own checks of the release and its ECO
 # ============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=${RESULTS:-build/girasol_det}
+eco=${ECO1:-build/girasol_det_eco1}
 out=build/signoff_own
 mkdir -p "$out"
 passed=0
@@ -34,14 +35,27 @@ step() {
 record=()
 if [[ ${RECORD:-0} == 1 ]]; then record=(--record); fi
 
-# The sign-off command, every check in both modes and at every corner. Its
-# exit status is 0 for an open verdict too, so only the verdict line counts.
+# The sign-off command on one level, every check in both modes and at every
+# corner. Its exit status is 0 for an open verdict too, so only the verdict
+# line counts.
 verdict() {
-  local log=$out/signoff.log
-  signoff run signoff/girasol_det.toml --out build/signoff/girasol_det -j 8 "${record[@]}" | tee "$log.run"
+  local level=$1
+  local log=$out/$level.log
+  signoff run signoff/$level.toml --out build/signoff/$level -j 7 "${record[@]}" | tee "$log.run"
   grep -q "^SIGNOFF PASS" "$log.run"
 }
-step signoff verdict
+
+# The ECO's stage edits release 1.0's final database, so it starts as soon as
+# that exists and runs beside the release's sign-off
+eco_start=$SECONDS
+make --no-print-directory eco1 > "$out/eco1.log" 2>&1 &
+eco_pid=$!
+
+# ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+
+step signoff verdict girasol_det
 
 # Hand-off views of the signed-off database, and their own check
 step views            make --no-print-directory views
@@ -57,6 +71,34 @@ step vt_count         python3 scripts/vt_count.py "$results/6_final.v"
 step vt_count_fault   python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix_slvt_heavy.v
 step floorplan        make --no-print-directory check-floorplan FLOORPLAN_DB="$results/6_final.odb"
 step floorplan_fault  make --no-print-directory check-floorplan-fault
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+eco_done() {
+  wait "$eco_pid"
+  local status=$?
+  cat "$out/eco1.log"
+  echo "ECO stage to GDS: $((SECONDS - eco_start)) s from its start"
+  return $status
+}
+step eco1             eco_done
+step eco1_signoff     verdict girasol_det_eco1
+
+step eco1_views       make --no-print-directory eco1-views
+step eco1_views_check make --no-print-directory eco1-check-views
+
+# The chains are the release's, so the release's stitch report is the
+# reference for the ECO's netlist
+step eco1_scan_shift       scripts/scan_shift.sh --out build/scan_shift_eco1 \
+                           --stitch "$results/reports/scan_chains.txt" "$eco/6_final.v"
+step eco1_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_eco1 --fault "$eco/6_final.v"
+step eco1_xcheck_rtl       tests/xcheck/run.sh "$eco/src/rtl"
+step eco1_xcheck_netlist   tests/xcheck/run.sh --netlist "$eco/6_final.v" --out build/xcheck/eco1_gate
+step eco1_xcheck_fault     tests/xcheck/run.sh --netlist "$eco/6_final.v" --fault --out build/xcheck/eco1_gate_fault
+step eco1_vt_count         python3 scripts/vt_count.py "$eco/6_final.v"
+step eco1_floorplan        make --no-print-directory check-floorplan FLOORPLAN_DB="$eco/6_final.odb"
 
 echo
 echo "signoff: $passed passed, $failed failed"
