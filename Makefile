@@ -377,7 +377,13 @@ ECO1_TIMED  = /usr/bin/time -a -o $(ECO1)/logs/run_times.txt -f "$@ %e s %M kB"
 
 INPUTS_eco1_src   = $(ECO1_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv
 INPUTS_eco1_synth = $(ECO1)/src/patched flow/settings.tcl flow/synth.tcl flow/common.tcl
-INPUTS_eco1_stage = $(RESULTS)/6_final.odb eco/eco1.tcl eco/eco1_route.py flow/settings.tcl flow/common.tcl
+INPUTS_eco1_stage = $(RESULTS)/6_final.odb eco/eco1.tcl eco/eco1_loop.py eco/eco1_route.py eco/eco1_check.tcl \
+                    flow/settings.tcl flow/common.tcl
+
+# The ECO's own rules stand only in the release's make. The sub-make that
+# runs the release's steps in the ECO's folder would otherwise see two rules
+# for the same files.
+ifneq ($(RESULTS),$(ECO1))
 
 $(ECO1)/stamps/eco1_synth.sum: $(ECO1)/src/patched
 $(ECO1)/stamps/eco1_stage.sum: $(RESULTS)/6_final.odb
@@ -410,8 +416,8 @@ $(ECO1)/5_4_eco.odb: $(ECO1)/stamps/eco1_stage.sum
 	@mkdir -p $(ECO1)/reports
 	RESULTS=$(ECO1) RELEASE=$(RESULTS) $(ECO1_TIMED) $(OPENROAD) -no_init -exit eco/eco1.tcl \
 	    > $(ECO1)/logs/eco1_edit.log 2>&1 || { tail -30 $(ECO1)/logs/eco1_edit.log; exit 1; }
-	RESULTS=$(ECO1) $(ECO1_TIMED) $(OPENROAD) -python -no_init eco/eco1_route.py \
-	    > $(ECO1)/logs/eco1_route.log 2>&1 || { tail -30 $(ECO1)/logs/eco1_route.log; exit 1; }
+	RESULTS=$(ECO1) $(ECO1_TIMED) $(PYTHON) eco/eco1_loop.py > $(ECO1)/logs/eco1_route.log 2>&1 \
+	    || { tail -30 $(ECO1)/logs/eco1_route.log; exit 1; }
 	@grep -h "^ECO1" $(ECO1)/logs/eco1_edit.log $(ECO1)/logs/eco1_route.log
 
 # Filler, final database and GDS by the release's own steps, then the timing
@@ -434,6 +440,8 @@ $(ECO1)/reports/release_timing.txt: $(RESULTS)/6_final.odb eco/eco1_report.tcl
 	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/release_final.spef $(OPENROAD) -no_init -exit eco/eco1_report.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
+
+endif
 
 eco1-views: eco1
 	$(ECO1_MAKE) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.gds views

@@ -53,8 +53,9 @@ itself uses M1 to M7 for signals and M5 to M9 for its grid.
 ====================
 
 The two clocks are asynchronous and have no phase requirement between them. ``clk`` must be running
-whenever ``rst_n`` is released. Both resets are asynchronous at the pins and synchronized inside, so they
-may be driven from any domain.
+whenever ``rst_n`` is released. From release 1.1, ``clk`` must also run for at least 2 periods before
+``presetn`` is released, so that the slave's copy of the main reset is known (interface, section 5).
+Both resets are asynchronous at the pins and synchronized inside, so they may be driven from any domain.
 
 2.1 Clock insertion delay
 -------------------------
@@ -62,18 +63,23 @@ may be driven from any domain.
 The block has its own clock tree behind each clock pin, and the port registers are clocked one
 insertion delay after the edge at the pin. The timing models carry that delay in their port figures
 and as clock tree path arcs, and the integrator balances the top's tree against it. Section 6 gives the
-mean register arrival and the offset of each port register from it at SS and FF. Every register of a
-functional ``clk`` port is clocked 1 to 40 ps ahead of the mean.
+mean register arrival and the offset of each port register from it at SS and FF. The port-register
+report reads each register at its early arrival with the constraints' 5% derate, and there every
+register of a functional ``clk`` port is clocked 16 to 42 ps ahead of the mean at SS in run 12. The
+derate alone moves these registers about 19 ps earlier, so without it they lie between 24 ps ahead of
+the mean and 4 ps after it.
 
 Because the input registers are clocked late, the block's inputs carry a large hold requirement at the
-pin (up to 276 ps at SS for the samples in run 10) and a negative setup requirement. A top register
+pin (up to 279 ps at SS for the samples in run 12) and a negative setup requirement. A top register
 that launches into the block from the same clock edge meets hold only if its own clock arrives about
 one block insertion delay after the block's clock pin, or if its path is delayed by as much.
 
 The ``clk`` pin loads the top's clock net with about 16 fF, mostly the wire from the pin to the first
-buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 76 ps at SS
-to every register arrival in run 10 (sign-off's mean arrival of 458.9 ps, which includes it, against
-382.9 ps without it). The top should drive ``clk`` from a strong buffer close to the pin.
+buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 75 ps at SS
+to every register arrival in run 12 (sign-off's mean arrival of 454.3 ps, which includes it, against
+379.1 ps without it). Both means lie midway between the early and the late arrival of each register,
+so the derates do not enter the difference. The top should drive ``clk`` from a strong buffer close to
+the pin.
 
 2.2 Resets
 ----------
@@ -135,7 +141,7 @@ so that no stage is made again.
 
 The flow extracts with one rules file, the kit's ``rcx_patterns.rules``, at one process corner, as
 ``flow/extract.tcl`` does for the routed stages. ASAP7 has one set of extraction rules, so the one SPEF
-serves SS, TT and FF. For run 10 it equals the SPEF of the sign-off run line for line, apart from its date.
+serves SS, TT and FF. For run 12 it equals the SPEF of the sign-off run line for line, apart from its date.
 
 The SDC of each mode is read after the routed database and its parasitics and written out whole. Its
 port delays then name the register clock pin nearest the mean clock arrival as their reference pin, so
@@ -151,8 +157,8 @@ reads the functional SDC with ``set_driving_cell`` held off. The model generator
 of the clock port into every arc, and OpenSTA has no command that removes a driving cell once set.
 
 The model session reads the SDC before the SPEF. A load set after the SPEF is read is not seen until the
-SPEF is read again, and the outputs' 5 fF load then stays inside every clock-to-output (15 to 19 ps at
-SS on run 10).
+SPEF is read again, and the outputs' 5 fF load then stays inside every clock-to-output. The size of that
+error was not measured on run 12.
 
 The models carry the block's own wires and nothing else. ``write_timing_model`` sets aside the port
 delays, the output loads and the derates, so the arcs hold no on-chip variation, and the top applies its
@@ -162,8 +168,8 @@ clock-to-output per pin, the latest. For hold at the top on the block's outputs,
 clock-to-output of section 6 applies.
 
 The models must be timed with propagated clocks, as a top is after its tree. With ideal clocks OpenSTA
-takes the insertion delay out of the clock-to-output arcs (27.2 ps for 281.0 ps at FF on ``llr_valid``
-in run 10) and moves the checks by the clock tree path.
+takes the insertion delay out of the clock-to-output arcs and moves the checks by the clock tree path.
+The figures of a model timed with ideal clocks were not measured on run 12.
 
 5. View check
 =============
@@ -202,23 +208,24 @@ against the flat figures at FF, and must fail on the clock-to-output.
 
 The model and the flat figures are taken under the same conditions, so only two effects separate them.
 The model's values are printed to 0.00001 ps. Its clock-to-output tables start at 1.44 fF, and the
-wrapper's load of about 0.6 fF is reached by linear extrapolation. In run 10 the tables' slope changes
-by 0.17 to 0.78 ps/fF between their first two intervals (3.67 and 3.36 ps/fF on the rise of
+wrapper's load of about 0.6 fF is reached by linear extrapolation. In run 12 the tables' slope changes
+by 0.17 to 0.81 ps/fF between their first two intervals (3.67 and 3.36 ps/fF on the rise of
 ``llr_valid`` at SS), so extrapolating over 0.84 fF is within 0.7 ps. The tolerance is therefore 1 ps
 for setup, hold and clock-to-output alike.
 
-The faults that the check is there to find are far larger. In run 10 the clock port's driving cell
-adds about 79 ps at SS to every clock-to-output of ``clk`` and 34 ps to those of ``pclk``, and a model
-of the other corner differs from the flat block by 129 ps or more in every clock-to-output. The largest
-difference seen on run 10 was 0.08 ps.
+The faults that the check is there to find are far larger. The clock port's driving cell delays every
+register of ``clk`` by 75 ps at SS in run 12 (section 2.1), and so every clock-to-output of ``clk`` by
+about as much. Its effect on the models themselves was not measured on run 12. In run 12 a model of the
+other corner differs from the flat block by 131 ps or more in every clock-to-output, and the largest
+difference seen between a model and the flat block was 0.08 ps.
 
 6. Figures of the final database
 ================================
 
-The figures below are from run 10 (clean rebuild of ``c20805e``), with the hand-off views written from
-its final database by ``make views`` of ``7c00e17``. They will be renewed from the final run. Port
-figures count from the clock edge at the block's pin, in ps, as the models give them; a positive setup
-is needed before the edge and a positive hold after it.
+The figures below are from run 12, the ECO 1 database of release 1.1, with the hand-off views written
+from it by ``make eco1-views`` and checked by ``make eco1-check-views``. Port figures count from the
+clock edge at the block's pin, in ps, as the models give them. A positive setup is needed before the
+edge and a positive hold after it.
 
 6.1 Timing, power and cells
 ---------------------------
@@ -226,50 +233,58 @@ is needed before the edge and a positive hold after it.
 The main figures are given in the table below. Figures marked E rest on the SRAMs' typical-only views
 or on the specification's per-macro power, and are estimates.
 
-=================================================  ====================  =================  ===  ===========================
-Figure                                             SS                    FF                 Run  Source
-=================================================  ====================  =================  ===  ===========================
-``clk`` mean register arrival                      382.9 ps              218.2 ps           10   port-register report, views
-``clk`` port registers against the mean            -39.7 to -8.2 ps      -22.2 to -1.1 ps   10   port-register report, views
-``pclk`` mean register arrival                     141.9 ps              77.6 ps            10   port-register report, views
-``pclk`` port registers against the mean           -22.5 to +0.3 ps      -12.0 to -0.2 ps   10   port-register report, views
-``clk`` clock tree path, earliest / latest         325.7 / 474.0 ps      184.5 / 262.9 ps   10   timing models
-``pclk`` clock tree path, earliest / latest        125.3 / 179.3 ps      68.6 / 88.4 ps     10   timing models
-``clk`` and ``pclk`` pin capacitance               16.0, 5.3 fF          16.4, 5.8 fF       10   timing models
-``clk`` mean arrival, BUFx2 driver and 5% OCV      458.9 ps              241.6 ps           10   sign-off, timing
-``clk`` register skew, port-register offset        90.1, 32.9 ps                            10   sign-off, clocks
-Samples, setup                                     -221 to -142 ps       -138 to -108 ps    10   flat figures, check-views
-Samples, hold                                      203 to 276 ps         139 to 167 ps      10   flat figures, check-views
-Strobes, setup                                     -193 to -143 ps       -123 to -104 ps    10   flat figures, check-views
-Strobes, hold                                      194 to 238 ps         131 to 149 ps      10   flat figures, check-views
-LLRs, clock-to-output, earliest to latest          488 to 587 ps         265 to 309 ps      10   flat figures, check-views
-APB inputs, setup                                  -9 to 94 ps           -12 to 36 ps       10   flat figures, check-views
-APB inputs, hold                                   11 to 48 ps           15 to 34 ps        10   flat figures, check-views
-APB outputs, clock-to-output, earliest to latest   250 to 341 ps         128 to 163 ps      10   flat figures, check-views
-Scan inputs, setup                                 -213 to 19 ps         -129 to -1 ps      10   flat figures, check-views
-Scan inputs, hold                                  21 to 272 ps          24 to 157 ps       10   flat figures, check-views
-Scan outputs, clock-to-output, earliest to latest  333 to 838 ps         170 to 454 ps      10   flat figures, check-views
-``rst_n`` and ``presetn``, setup                   -315, -80 ps          -184, -47 ps       10   flat figures, check-views
-Power, total (E)                                   44.87 mW                                 10   sign-off, power
-Power, clock tree                                  3.20 mW                                  10   sign-off, power
-Power, registers                                   3.38 mW                                  10   sign-off, power
-Power, logic                                       4.34 mW                                  10   sign-off, power
-Power, memories (E)                                33.96 mW                                 10   sign-off, power
-Power, memories by their Liberty (E)               18.96 mW                                 10   sign-off, each instance
-Power, leakage                                     0.96 mW                                  10   sign-off, power
-Cells of 54,345, RVT / LVT / SLVT                  51,744 / 1,725 / 876                     10   ``vt_count.py``, netlist
-Shares, RVT / LVT / SLVT                           95.2 / 3.2 / 1.6%                        10   ``vt_count.py``, netlist
-=================================================  ====================  =================  ===  ===========================
+=================================================  ====================  =================  ===========================  ======
+Figure                                             SS                    FF                 Source                       Run
+=================================================  ====================  =================  ===========================  ======
+``clk`` mean register arrival                      379.1 ps              216.1 ps           port-register report, views  run 12
+``clk`` port registers against the mean, derated   -42.0 to -15.5 ps     -24.4 to -7.6 ps   port-register report, views  run 12
+``pclk`` mean register arrival                     142.4 ps              77.9 ps            port-register report, views  run 12
+``pclk`` port registers against the mean, derated  -21.4 to -0.4 ps      -11.5 to -0.5 ps   port-register report, views  run 12
+``clk`` clock tree path, earliest / latest         327.2 / 471.7 ps      185.2 / 254.7 ps   timing models                run 12
+``pclk`` clock tree path, earliest / latest        122.1 / 179.1 ps      67.0 / 88.4 ps     timing models                run 12
+``clk`` and ``pclk`` pin capacitance               15.8, 5.3 fF          16.3, 5.8 fF       timing models                run 12
+``clk`` mean arrival, BUFx2 driver and 5% OCV      454.3 ps              239.2 ps           sign-off, timing             run 12
+``clk`` register skew, port-register offset        85.8, 33.5 ps                            sign-off, clocks             run 12
+Samples, setup                                     -216 to -144 ps       -132 to -105 ps    flat figures, check-views    run 12
+Samples, hold                                      201 to 279 ps         134 to 161 ps      flat figures, check-views    run 12
+Strobes, setup                                     -192 to -152 ps       -123 to -107 ps    flat figures, check-views    run 12
+Strobes, hold                                      203 to 258 ps         132 to 153 ps      flat figures, check-views    run 12
+LLRs, clock-to-output, earliest to latest          488 to 586 ps         266 to 310 ps      flat figures, check-views    run 12
+APB inputs, setup                                  -8 to 93 ps           -11 to 36 ps       flat figures, check-views    run 12
+APB inputs, hold                                   13 to 47 ps           16 to 33 ps        flat figures, check-views    run 12
+APB outputs, clock-to-output, earliest to latest   253 to 349 ps         129 to 166 ps      flat figures, check-views    run 12
+Scan inputs, setup                                 -213 to 21 ps         -131 to 0 ps       flat figures, check-views    run 12
+Scan inputs, hold                                  19 to 270 ps          24 to 159 ps       flat figures, check-views    run 12
+Scan outputs, clock-to-output, earliest to latest  343 to 840 ps         175 to 456 ps      flat figures, check-views    run 12
+``rst_n`` and ``presetn``, setup                   -309, -82 ps          -179, -48 ps       flat figures, check-views    run 12
+Power, total (E)                                   44.85 mW                                 sign-off, power              run 12
+Power, clock tree                                  3.19 mW                                  sign-off, power              run 12
+Power, registers                                   3.38 mW                                  sign-off, power              run 12
+Power, logic                                       4.32 mW                                  sign-off, power              run 12
+Power, memories (E)                                33.95 mW                                 sign-off, power              run 12
+Power, memories by their Liberty (E)               18.95 mW                                 sign-off, each instance      run 12
+Power, leakage                                     0.96 mW                                  sign-off, power              run 12
+Cells of 54,277, RVT / LVT / SLVT                  51,728 / 1,702 / 847                     ``vt_count.py``, netlist     run 12
+Shares, RVT / LVT / SLVT                           95.3 / 3.1 / 1.6%                        ``vt_count.py``, netlist     run 12
+=================================================  ====================  =================  ===========================  ======
 
-Arrivals from the port-register report and the models have no clock-port driver and no derate. Power is
-that of the sign-off workload (``test=workload``, mode ``func``, SS), whose activity comes from a
-simulation without cell delays, so glitches are left out. The groups add up to the total before
+Arrivals from the port-register report and the models have no clock-port driver. The models carry no
+derate either, because ``write_timing_model`` sets the derates aside. The port-register report, however,
+is written in the model session, which reads the functional constraints with their 5% derates. Its mean
+arrival lies midway between the early and the late arrival of each register, so the derate cancels
+there, but each port register is read at its early arrival, derated by 0.95. The offsets in the table
+are therefore earlier than the registers' own by about 5% of the insertion delay. Timed at SS without
+the derates, the same views give means within 0.3 ps of those in the table, and offsets 18.0 to 19.5 ps
+later on ``clk`` and 6.5 to 7.7 ps later on ``pclk``.
+
+Power is that of the sign-off workload (``test=workload``, mode ``func``, SS), whose activity comes from
+a simulation without cell delays, so glitches are left out. The groups add up to the total before
 rounding. Scan ports are timed here in ``func`` mode, in which the chains do not shift.
 
 The port-register offset is the sign-off item of mode ``func`` at SS, which also counts the registers
-behind the scan ports that the port-register report leaves out. In run 10 its largest offset is that
-of the register behind ``scan_out[6]``, which is clocked 32.9 ps after the mean. The sign-off figure
-``port_skew_ns`` (53.8 ps in run 10) is that of mode ``shift``, in which ``scan_en`` is timed, so
+behind the scan ports that the port-register report leaves out. In run 12 its largest offset is that
+of the register behind ``scan_out[6]``, which is clocked 33.5 ps after the mean. The sign-off figure
+``port_skew_ns`` (48.7 ps in run 12) is that of mode ``shift``, in which ``scan_en`` is timed, so
 every register of ``clk`` counts as a port register under a bound of 500 ps.
 
 6.2 Vt counts by unit
@@ -280,32 +295,32 @@ names in the flat netlist, so a register is counted in the unit that its name or
 belongs to, and every other cell in the unit of the nearest register or memory that it feeds. The
 clock tree (with the tree builder's dummy loads) and the buffers on port nets are counted apart.
 
-============  ======  ======  =====  ====  ==========  ===
+============  ======  ======  =====  ====  ==========  ======
 Unit          Cells   RVT     LVT    SLVT  SLVT share  Run
-============  ======  ======  =====  ====  ==========  ===
-reader_align  3,449   3,435   11     3     0.1%        10
-conv_layer    12,197  12,104  74     19    0.2%        10
-fusion_layer  23,207  22,331  646    230   1.0%        10
-output_layer  10,067  8,824   769    474   4.7%        10
-zone_ctrl     2,056   1,997   45     14    0.7%        10
-reg_file      972     816     92     64    6.6%        10
-apb_bridge    1,046   999     40     7     0.7%        10
-reset_sync    9       9       0      0     0.0%        10
-top level     103     103     0      0     0.0%        10
-clock tree    1,081   969     47     65    6.0%        10
-port buffers  158     157     1      0     0.0%        10
-Total         54,345  51,744  1,725  876   1.6%        10
-============  ======  ======  =====  ====  ==========  ===
+============  ======  ======  =====  ====  ==========  ======
+reader_align  3,428   3,413   12     3     0.1%        run 12
+conv_layer    12,206  12,094  88     24    0.2%        run 12
+fusion_layer  23,170  22,383  603    184   0.8%        run 12
+output_layer  10,064  8,840   750    474   4.7%        run 12
+zone_ctrl     2,045   1,955   65     25    1.2%        run 12
+reg_file      972     810     97     65    6.7%        run 12
+apb_bridge    1,042   995     39     8     0.8%        run 12
+reset_sync    8       8       0      0     0.0%        run 12
+top level     103     103     0      0     0.0%        run 12
+clock tree    1,081   970     47     64    5.9%        run 12
+port buffers  158     157     1      0     0.0%        run 12
+Total         54,277  51,728  1,702  847   1.6%        run 12
+============  ======  ======  =====  ====  ==========  ======
 
 7. Memory power
 ===============
 
 The specification's estimates for the memories add to 15 mW (4 mW for each line buffer and 1 mW for
-each zone memory), but run 10 gives 34.0 mW of its 44.9 mW to them. The sign-off power check adds the
+each zone memory), but run 12 gives 34.0 mW of its 44.8 mW to them. The sign-off power check adds the
 specification's estimate to each instance on top of what the macro's Liberty states, so the memories
 are counted twice.
 
-The Liberty part is 3.16 mW per macro, 18.96 mW for the six. Both kit views (fakeram7_256x32 and
+The Liberty part is 3.16 mW per macro, 18.95 mW for the six. Both kit views (fakeram7_256x32 and
 fakeram7_64x256) state an internal energy of 1.345 pJ on each rise and each fall of the clock pin, with
 no condition on the chip enable, and a leakage of 128.9 uW. At 1.125 GHz the clock pin alone draws 2 x
 1.345 pJ x 1.125 GHz = 3.03 mW in every macro, whether it is read, written or idle. The values are the
@@ -315,7 +330,7 @@ buffers, which are enabled on every valid pair.
 
 Neither part is a measured figure. Until the memories have characterized views, the memory power of the
 block is taken as the specification's 15 mW, an estimate, and the block's total as about 26 mW
-(44.9 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 10 works from the same 44.9 mW,
+(44.8 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 12 works from the same 44.8 mW,
 which is the safe side.
 
 8. Estimates and unchecked items

@@ -277,3 +277,58 @@ write that the slave ends with ``apb_pslverr``, against the second row of the In
 section 5.1. At 889 ps the run fails at the rises from the first to the tenth ``clk`` edge after the
 setup edge, where it stops on its tenth failed check. With the same change made by hand to a copy of
 the RTL, it fails at the first 9 rises at 1.0 ns and the first 6 at 1.3 ns.
+
+6. ECO 1 bench
+==============
+
+ECO 1 (Girasol-DET Interface Specification, section 5.1) changes the testbench with the RTL, as part of
+the same patch in ``eco/``, applied to a copy under ``build/girasol_det_eco1/src``. Release 1.0's bench
+in ``tb/`` is unchanged. The ECO's bench list in ``eco/design.json`` holds the same twelve runs as the
+release's, with ``reset_rise`` in the place of ``reset_release``.
+
+``reset_release`` keeps its sweep and is judged by the table of section 5.1. A write whose ``rst_n`` rose
+less than 1 ``clk`` period before P0 - 1, or later, must end with ``apb_pslverr`` at P0 + 2, one whose
+``rst_n`` rose 3 or more ``clk`` periods before P0 - 1 must end without it, and a write that ends with
+``apb_pslverr`` must have had no effect, whenever ``rst_n`` rose.
+
+``reset_rise`` first runs the ``reset_release`` sweep and then sweeps the rise of ``rst_n`` across a
+transfer in three release orders, as given in the table below. A transfer is set up at the third or the
+fourth ``pclk`` edge at which ``presetn`` is high, and ``rst_n`` rises half a ``clk`` period before
+each ``clk`` edge from 10 edges before P0 - 1 to 38 after it, which is past the transfer's end. Each
+point is run with four transfers: a write to ``OFFSET0``, a write to ``COMMIT``, a write to a zone word
+and a read of ``ID``. Once both resets have ended, the register, the commit status or the word is read
+back at the first transfer allowed. A transfer that ended with ``apb_pslverr`` must have left it
+unchanged, one that ended without must have changed it (or returned ``ID``), and the first two rows of
+the table in section 5.1 must give their outcome and end edge.
+
+=================  ============================================================  ==========
+Order              Resets                                                        Transfers
+=================  ============================================================  ==========
+``presetn`` first  both pulsed at their minimum lengths, ``presetn`` released    392
+                   first and ``rst_n`` at the swept time
+``rst_n`` alone    ``rst_n`` pulsed at its minimum length, ``presetn`` high      392
+``rst_n`` first    both pulsed, ``rst_n`` released 0.2 ns to 9 ``clk`` periods   80
+                   before ``presetn``
+=================  ============================================================  ==========
+
+On the patched RTL at 889 ps the run ends with ``BENCH PASS`` in 6.4 s. Of the 864 transfers of its
+own sweep, 201 completed without error in the first row of the table, 635 ended with ``apb_pslverr`` at P0 + 2 in the
+second, and 28 fell between the two (23 completed, 5 ended with ``apb_pslverr``), each consistent with
+its effect. The other eleven runs pass on the patched RTL too.
+
+On release 1.0's RTL the same bench fails. Its first failed check is in the ``reset_release`` sweep:
+
+.. code-block:: text
+
+   CHECK FAILED at 8738.271 ns: setup at the first edge after presetn, rst_n after clk edge -6: the
+   write ended 4 pclk edges after its setup edge with pslverr 0, expected apb_pslverr after 2
+
+The bench stops at its tenth failed check. A copy with that limit lifted, run on release 1.0's RTL to
+see the whole sweep, reports 244 failed checks, among them 42 transfers in the ``reset_rise`` sweep and
+13 writes in the ``reset_release`` sweep that ended with ``apb_pslverr`` and took effect, which is the
+defect itself:
+
+.. code-block:: text
+
+   CHECK FAILED at 9818.271 ns: setup at the first edge after presetn, rst_n after clk edge -1: the
+   write that ended with apb_pslverr took effect

@@ -205,7 +205,7 @@ puts [format "ECO1 inverter at (%.3f, %.3f) um" {*}[lmap value [$inverter getLoc
 # Touched nets
 # ----------------------------------------------------------------------------
 
-# Their wires are removed here and routed again by eco/eco1_route.py, which
+# Their wires are removed here and routed again by eco/eco1_loop.py, which
 # holds every other wire in place
 set handle [open $results/eco1_touched.txt w]
 foreach net $touched {

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco1_route.py
-# ECO 1: routing of the touched nets alone
+# ECO 1: one routing round of the listed nets
 # ============================================================================
 
 import os
@@ -10,13 +10,11 @@ import sys
 import odb
 from openroad import Design, Tech
 
-results = os.environ["RESULTS"]
+source = os.environ["ROUTE_IN"]
+target = os.environ["ROUTE_OUT"]
+report = os.environ["ROUTE_REPORT"]
 threads = 8
 platform = "/opt/orfs/flow/platforms/asap7"
-
-# ----------------------------------------------------------------------------
-# Database
-# ----------------------------------------------------------------------------
 
 tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
@@ -25,7 +23,7 @@ for vt in ("R", "L", "SL"):
 for macro in ("fakeram7_256x32", "fakeram7_64x256"):
     tech.readLef(f"{platform}/lef/{macro}.lef")
 design = Design(tech)
-design.readDb(f"{results}/eco1_edit.odb")
+design.readDb(source)
 block = design.getBlock()
 
 
@@ -33,25 +31,33 @@ def tcl(command):
     design.evalTclString(command)
 
 
-with open(f"{results}/eco1_touched.txt") as handle:
-    touched = set(line.strip() for line in handle if line.strip())
+with open(os.environ["ROUTE_NETS"]) as handle:
+    names = set(line.strip() for line in handle if line.strip())
+with open(os.environ["ROUTE_BLOCKS"]) as handle:
+    blocks = [line.split() for line in handle if line.strip()]
+
+for name in sorted(names):
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"ECO1 no net {name}")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 # ----------------------------------------------------------------------------
 # Held wires
 # ----------------------------------------------------------------------------
 
-# The routers change every regular net that they see, so each net that is not
-# touched is shown to them as a special net. Its wire is detached and kept,
-# and a copy of its shapes as special wiring stands in as an obstacle. Its
-# global routing guides are dropped, since the detailed router would read them.
+# The routers change every regular net that they see, so each routed net that
+# is not to be routed now is shown to them as a special net. Its wire is
+# detached and kept, and a copy of its shapes as special wiring stands in as
+# an obstacle. Its global routing guides are dropped, since the detailed
+# router would read them.
 path = odb.dbWirePath()
 path_shape = odb.dbWirePathShape()
 held = []
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in touched:
-        continue
     wire = net.getWire()
-    if wire is None:
+    if net.isSpecial() or net.getName() in names or wire is None:
         continue
     special = odb.dbSWire_create(net, "ROUTED")
     walker = odb.dbWirePathItr()
@@ -69,17 +75,21 @@ for net in block.getNets():
     net.clearGuides()
     net.setSpecial()
     held.append((net, wire, special))
-print(f"ECO1 held {len(held)} routed nets as special wiring")
+print(f"ECO1 {len(held)} routed nets held, routing {' '.join(sorted(names))}")
 
-# Beside the touched nets, only nets with fewer than two pins may be left for
+# Beside the listed nets, only nets with fewer than two pins may be left for
 # the routers, which route nothing on them
-unrouted = [net for net in block.getNets() if not net.isSpecial()]
-names = set(net.getName() for net in unrouted)
-extra = [net.getName() for net in unrouted
-         if net.getName() not in touched and len(net.getITerms()) + len(net.getBTerms()) > 1]
-missing = sorted(touched - names)
-if extra or missing:
-    sys.exit(f"ECO1 nets to route differ from the touched list: extra {extra[:10]}, missing {missing[:10]}")
+free = [net for net in block.getNets() if not net.isSpecial()]
+extra = [net.getName() for net in free
+         if net.getName() not in names and len(net.getITerms()) + len(net.getBTerms()) > 1]
+if extra:
+    sys.exit(f"ECO1 unrouted nets beside the list: {extra[:10]}")
+
+# Areas blocked after an earlier round's check
+obstructions = [odb.dbObstruction_create(block, block.getTech().findLayer(layer), *map(int, box))
+                for layer, *box in blocks]
+for layer, *box in blocks:
+    print(f"ECO1 blocked {layer} {' '.join(box)}")
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -97,11 +107,9 @@ tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 tcl("set_global_routing_layer_adjustment M2 0.5")
 tcl("set_global_routing_layer_adjustment M3 0.3")
 tcl("set_global_routing_layer_adjustment M4-M7 0.2")
-tcl(f"global_route -congestion_report_file {results}/reports/eco1_overflow.rpt -verbose")
-
-drc_report = f"{results}/reports/eco1_route_drc.rpt"
-tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 5 -verbose 1")
-with open(drc_report) as handle:
+tcl(f"global_route -congestion_report_file {report}.overflow -verbose")
+tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -verbose 1")
+with open(report) as handle:
     markers = len(re.findall(r"^\s*violation type:", handle.read(), re.MULTILINE))
 print(f"ECO1 detailed route markers: {markers}")
 
@@ -109,18 +117,18 @@ print(f"ECO1 detailed route markers: {markers}")
 # Held wires back
 # ----------------------------------------------------------------------------
 
+for obstruction in obstructions:
+    odb.dbObstruction_destroy(obstruction)
 for net, wire, special in held:
     odb.dbSWire_destroy(special)
     net.clearSpecial()
     wire.attach(net)
 
-for name in sorted(touched):
-    net = block.findNet(name)
-    wire = net.getWire()
-    length = 0 if wire is None else wire.getLength()
-    print(f"ECO1 routed {name}: {len(net.getITerms())} pins, {length / block.getDbUnitsPerMicron():.2f} um")
+micron = block.getDbUnitsPerMicron()
+for name in sorted(names):
+    wire = block.findNet(name).getWire()
     if wire is None:
         sys.exit(f"ECO1 net {name} has no wire after routing")
+    print(f"ECO1 routed {name}: {wire.getLength() / micron:.2f} um")
 
-tcl(f"check_antennas -report_file {results}/reports/eco1_antennas.txt")
-design.writeDb(f"{results}/5_4_eco.odb")
+design.writeDb(target)

@@ -27,8 +27,9 @@ except = ["_97600_", "_97602_"]
 reason = "the ECO removes the two gates that combined the main reset synchronizer's stages with the slave's own reset (an AND2 and a NOR2, left without load once the stages take the main reset and the first stage's output alone)"
 
 # The ECO's plan: one inverter in, the two reset gates out, nothing moved,
-# and five nets rerouted (the main reset branch, the first stage's output,
-# the second stage's input and the two slave reset nets that lost a load)
+# five nets rerouted (the main reset branch, the first stage's output, the
+# second stage's input and the two slave reset nets that lost a load) and one
+# net removed (the first stage's old input), which the figure counts too
 [[goal]]
 figure = "cells_added"
 min    = 1
@@ -45,7 +46,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5
+max    = 6
 
 # Modes
 [[mode]]
