@@ -82,7 +82,7 @@ per-macro estimates, and stay estimates.
 ## Tools
 
 The project needs the machine's EDA tools where they are installed: Yosys (with `read_slang`),
-OpenROAD, Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff`, which is
+OpenROAD, Verilator, Icarus Verilog, Python 3, GNU make, GNU patch, and the sign-off command `signoff`, which is
 the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. The ASAP7 kit is read from
 `$FLOW_HOME/platforms/asap7` (OpenROAD-flow-scripts' platform folder); nothing of it is copied here.
 
@@ -96,9 +96,10 @@ This runs `scripts/ci.sh`: the reference model's self checks and the vectors' re
 four-state Icarus run and its fault case, the Vt count's fault case,
 `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% since RTL freeze), the
 flow through global placement with the floorplan check and its fault case (`make ci-flow`), and
-`signoff run --early` on the placed database. The flow and the function sign-off run side by side from
-the start. It ends with a line `ci: N passed, M failed`. On a clean clone of `5ac8423` with an empty
-HOME it took 19 minutes (7 passed, 0 failed), against 27 to 31 minutes with every step in turn.
+`signoff run --early` on the placed database. For ECO 1 it also applies the patch to a copy of the
+RTL and testbench (`make eco1-src`), runs the same function sign-off on the patched copy
+(`signoff/girasol_det_eco1.toml`), synthesizes it and runs `signoff run --early` on that netlist. The
+flow runs beside all of these from the start. It ends with a line `ci: N passed, M failed`.
 
 ## Layout of the repository
 
@@ -110,15 +111,18 @@ HOME it took 19 minutes (7 passed, 0 failed), against 27 to 31 minutes with ever
 | `tb/`, `tests/` | the self-checking testbench, its vectors and the own checks' bad inputs in `tests/cases/`, the four-state run, the scan-shift bench |
 | `constraints/` | SDC of the `func` and `shift` modes, in ps and fF, and the flow's SDC with the test ports free |
 | `flow/`, `Makefile` | the implementation flow, one Tcl script per stage |
+| `eco/` | ECO 1: the RTL and testbench patch, its bench list, the edit, routing and check scripts of its stage |
 | `scripts/` | own checks and reports: floorplan check, scan shift, Vt count, port-register arrival, layout picture, CI, `make signoff` |
-| `signoff/` | the sign-off configuration, the locked limits and the open rows (`pending`) |
+| `signoff/` | the sign-off configurations of the block and of ECO 1, the locked limits and the open rows (`pending`) |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | the run table and the record of each run that decided something |
 
 ## Flow
 
-Every stage saves a database under `build/girasol_det/` and runs again only when the content of one
-of its inputs changes. OpenROAD runs with a fixed thread count (8, and 4 in the tree and global-route
+Every stage saves a database under `build/girasol_det/` (ECO 1's under `build/girasol_det_eco1/`) and
+runs again only when the content of one of its inputs changes. `rtl/`, `flow/`, `constraints/` and the
+release's stages are those of release 1.0, so make still rebuilds its database, and ECO 1 adds its own
+targets and files. OpenROAD runs with a fixed thread count (8, and 4 in the tree and global-route
 stages), so that a run repeats exactly.
 
 | Target | Stage | Database |
@@ -132,8 +136,11 @@ stages), so that a run repeats exactly.
 | `make vt` | Vt recovery toward RVT on extracted parasitics, a swap at a time, kept where the slack stays above 15 ps | `5_3_vt.odb` |
 | `make eco` | footprint-neutral ECO: faster flavours for clock buffers over the slew target, for drivers of nets with a pin over 300 ps and for cells on failing setup paths | `5_4_eco.odb` |
 | `make final`, `make gds` | filler, final database, DEF and netlist, GDS streamed by KLayout | `6_final.odb`, `6_final.gds` |
-| `make signoff` | all of the above, then `signoff run`, the hand-off views and the own checks (`scripts/signoff.sh`), and the layout picture | |
 | `make views` | LEF abstract, Liberty models at SS and FF, SPEF, netlist, SDC of each mode and Vt counts, from the final database (see the integration notes) | `views/` |
+| `make eco1-src`, `make eco1-synth` | ECO 1's patch applied to a copy of `rtl/` and `tb/`, and that RTL synthesized as the release's was | `src/`, `1_synth.v` |
+| `make eco1` | ECO 1 on release 1.0's final database: the edit (`eco/eco1.tcl`), routing of the touched nets with every other wire held (`eco/eco1_loop.py`), then the release's own finish and GDS steps and the timing around the change before and after | `5_4_eco.odb`, `6_final.odb`, `6_final.gds` |
+| `make eco1-views`, `make eco1-check-views` | the hand-off views of ECO 1's database and their check | `views/` |
+| `make signoff` | all of the above for both levels, then `signoff run` on `girasol_det` and `girasol_det_eco1`, the hand-off views and the own checks of each (`scripts/signoff.sh`), and the layout pictures | |
 
 Placement and the later stages read `constraints/flow.sdc`, which is the functional SDC with
 `scan_en` and `test_mode` left free, so that the scan enable gets a buffer tree and the shift paths get
@@ -156,6 +163,12 @@ These cover what the sign-off command does not judge. Each has a bad input that 
 The SDCs set no slew limit of their own, so no own clock-slew script is needed. The sign-off command
 holds every register clock pin to its own limit of 60 ps at TT.
 
-The routed ECO changes only cell flavours, which keep every wire. Repair that adds or moves cells on
-the routed database failed in run 07 (RSZ-0074, then a crash in the router's callback), so hold must
-be met before detailed routing.
+The release flow's routed ECO changes only cell flavours, which keep every wire. Repair that adds or
+moves cells on the routed database failed in run 07 (RSZ-0074, then a crash in the router's callback),
+so hold must be met before detailed routing. ECO 1 routes its few touched nets with every other net
+held as special wiring, because the detailed router on the whole routed block rerouted every net in
+reach (run 12's record).
+
+Every own check also runs on ECO 1's netlist and database in `make signoff`: scan shift through all
+eight chains (the release's stitch report is the reference), the four-state run on the patched RTL and
+on the ECO's netlist, the Vt count, the floorplan check and the views' check, with the same bad inputs.
