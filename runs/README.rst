@@ -16,7 +16,8 @@ router rule markers that the sign-off check found after its patch wires were los
 routed stages are those of ``928b14b``. Run 10a took run 07's global placement through the tree and
 global routing with the chains stitched again by clock group, and its hold is the flow's own at SS and
 FF. Runs 10 and 11 are each one ``make signoff`` from a clean checkout with an empty build folder, and
-their slacks are the sign-off command's.
+their slacks are the sign-off command's. Run 12 is ECO 1 on release 1.0's final database, from an
+empty build folder, with both levels signed off, and its row gives the ECO's database.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -34,6 +35,7 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 10a  global route                c20805e  +6.7    0        +20.0  0         --     --          --      --                     ``10_clean_rebuild.rst``
 10   GDS, full sign-off, clean   c20805e  +0.9    0        +13.7  0         0      6,945       54,345  95.2% / 3.2% / 1.6%    ``10_clean_rebuild.rst``
 11   GDS, SIGNOFF PASS, clean    7c00e17  +0.4    0        +15.6  0         0      6,938       54,278  95.3% / 3.1% / 1.6%    ``11_signed_off.rst``
+12   ECO 1, SIGNOFF PASS, both   cb7f205  +0.4    0        +15.6  0         0      6,938       54,277  95.3% / 3.1% / 1.6%    ``12_eco1.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

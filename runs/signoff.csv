@@ -19,3 +19,23 @@ girasol_det,setup_slack_ns,0.000435
 girasol_det,synth_cells,52073
 girasol_det,timed_endpoints,23418
 girasol_det,wire_length_um,373269
+girasol_det_eco1,bench_apb_cycles_max,4
+girasol_det_eco1,bench_gaps_llrs_per_cycle,1.419
+girasol_det_eco1,bench_latency_cycles,13
+girasol_det_eco1,bench_llrs_per_cycle,2
+girasol_det_eco1,bench_offsets_latency_cycles,13
+girasol_det_eco1,bench_stream_end_ns,18147.3
+girasol_det_eco1,bench_stream_start_ns,12156.3
+girasol_det_eco1,cell_area_um2,6938.07
+girasol_det_eco1,core_area_um2,22861.4
+girasol_det_eco1,die_area_um2,24270.5
+girasol_det_eco1,excepted_endpoints,594
+girasol_det_eco1,exceptions,13
+girasol_det_eco1,hold_slack_ns,0.015645
+girasol_det_eco1,max_delays_ns,5.889
+girasol_det_eco1,period_ns,0.889
+girasol_det_eco1,power_mw,44.8453
+girasol_det_eco1,setup_slack_ns,0.000435
+girasol_det_eco1,synth_cells,52336
+girasol_det_eco1,timed_endpoints,23418
+girasol_det_eco1,wire_length_um,373270

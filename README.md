@@ -11,48 +11,76 @@ with six SRAM macros.
 
 ![Final layout](runs/layout_final.png)
 
-The final layout above (220.32 x 110.16 um) is run 11's, from a clean checkout of `7c00e17`, drawn by
-`scripts/layout_png.py`: standard cells coloured by unit, the six macros named, the south and west
-pins marked, supply straps and routing left out.
+The final layout above (220.32 x 110.16 um) is that of release 1.1, the ECO 1 database of run 12 at
+`cb7f205`, drawn by `scripts/layout_png.py`: standard cells coloured by unit, the six macros named, the
+south and west pins marked, supply straps and routing left out.
 
 ## Status
 
-The design is **signed off**: run 11, one `make signoff` from a clean checkout of `7c00e17` with an
-empty build folder, in one piece, gave **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable), and every own check passed on its final netlist
-and database. The RTL is frozen at commit `2f172b1` (FUSION_WIDTH = 5), and the outline that it gives
-is fixed: a die of 220.32 x 110.16 um with a core of 216.00 x 105.84 um, 52.3% at the floorplan (see
-the specification, section 9). Run 10, the same clean rebuild of `c20805e`, had failed on one clock
-pin only, a register that the tree builder had clustered with a leaf buffer 41 um away; the tree stage
-of `7c00e17` moves such registers to a nearer leaf (see `runs/`).
+Release 1.1 is **signed off**. It is release 1.0 with ECO 1, which removes the APB slave's `presetn`
+reset from its main reset synchronizer, so that a transfer that ends with `apb_pslverr` has had no
+effect and one that ends without it has taken effect, for any time at which `rst_n` rises (interface,
+sections 5.1 and 5.2). The change is a patch in `eco/` on a copy of the frozen RTL and testbench, and a
+scripted stage on release 1.0's routed database: one inverter in, two gates out, nothing moved, five
+nets rerouted. In run 12, `make signoff RECORD=1` at `cb7f205` gave **SIGNOFF PASS** on both levels,
+`girasol_det` (28 passed, the lock check judged) and `girasol_det_eco1` (29 passed, frozen and goals
+included), and every own check passed on both (`signoff: 23 passed, 0 failed`). Run 12's build folder began empty on a
+fresh clone, but its release 1.0 stages were made by `make gds` at `f944708`, whose release inputs are
+the same files, before the clone was moved to `cb7f205` (see `runs/12_eco1.rst`).
 
-The targets against the measured results are given below. Each figure names the run and the commit
-that made it.
+The RTL of release 1.0 is frozen at `2f172b1` (FUSION_WIDTH = 5) and locked, and the outline is fixed:
+a die of 220.32 x 110.16 um with a core of 216.00 x 105.84 um, 52.3% at the floorplan (specification,
+section 9).
+
+The targets against the measured results are given below. Each figure names the run and commit that
+made it. Run 12's figures are those of the ECO 1 database, which equal release 1.0's except where the
+table says so.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bit-exact against the model, sustained workload | every LLR | every LLR of 12 runs, RTL and both netlists | run 11, `7c00e17` | met |
-| Throughput | 2.0 LLRs per cycle | 2.000 | run 11, `7c00e17` | met |
-| Latency | at most 14 cycles | 13 | run 11, `7c00e17` | met |
-| Coverage | 90% lines and branches | 100% lines, 99.3% branches | run 11, `7c00e17` | met |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 11, `7c00e17` | met |
-| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +0.4 ps at SS, +190.7 ps at TT, +266.3 ps at FF | run 11, `7c00e17` | met |
-| Hold, every corner, both modes | slack >= 0 | +15.6 ps at FF, +26.3 ps at TT, +35.1 ps at SS | run 11, `7c00e17` | met |
-| Shift mode at 100 MHz, setup, scan enable timed | slack >= 0 | +478.2 ps at SS | run 11, `7c00e17` | met |
-| Clock-pin slew at TT | 60 ps | 26.7 ps | run 11, `7c00e17` | met |
-| Port-register offset from the mean | 44.5 ps | 33.5 ps | run 11, `7c00e17` | met |
-| Port buffers | every switching port | every port | run 11, `7c00e17` | met |
-| Liberty slew at SS | 320 ps | 282.2 ps | run 11, `7c00e17` | met |
-| Outline | 2:1 at 53% | 220.32 x 110.16 um die (24,270 um2), 52.3% at the floorplan | run 11, `7c00e17` | met, fixed |
-| Cells | about 52,000 (estimate) | 52,073 synthesized, 54,278 routed | run 11, `7c00e17` | recorded |
-| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.1%, RVT 95.3% (own script on the final netlist) | run 11, `7c00e17` | met |
-| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 11, `7c00e17` | met |
-| DRC, LVS, routing | no marker | 0, passed, 0 | run 11, `7c00e17` | met |
-| Power, functional workload at SS | recorded | 44.8 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 11, `7c00e17` | recorded |
-| Scan shift, four-state reset, Vt count, floorplan and pin order, hand-off views (own checks) | pass | pass on the final netlist and database, each also failing on its bad input (12 passed, 0 failed) | run 11, `7c00e17` | met |
+| Bit-exact against the model, sustained workload | every LLR | every LLR of 12 runs, patched RTL and both netlists | run 12, `cb7f205` | met |
+| APB outcome at the end of the main reset | an error means no effect, no error means effect | `reset_rise`: 864 transfers, each consistent; fails on release 1.0's RTL | run 12, `cb7f205` | met |
+| Throughput | 2.0 LLRs per cycle | 2.000 | run 12, `cb7f205` | met |
+| Latency | at most 14 cycles | 13 | run 12, `cb7f205` | met |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches (patched RTL) | run 12, `cb7f205` | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (patched RTL and bench) | run 12, `cb7f205` | met |
+| Setup, main clock, 5% OCV | 889 ps, slack >= 0 | +0.4 ps at SS, +190.7 ps at TT, +266.3 ps at FF | run 12, `cb7f205` | met |
+| Hold, every corner, both modes | slack >= 0 | +15.6 ps at FF, +26.3 ps at TT, +35.1 ps at SS | run 12, `cb7f205` | met |
+| Shift mode at 100 MHz, setup, scan enable timed | slack >= 0 | +477.7 ps at SS (+478.2 ps in release 1.0) | run 12, `cb7f205` | met |
+| Clock-pin slew at TT | 60 ps | 26.7 ps | run 12, `cb7f205` | met |
+| Port-register offset from the mean | 44.5 ps | 33.5 ps | run 12, `cb7f205` | met |
+| Port buffers | every switching port | every port | run 12, `cb7f205` | met |
+| Liberty slew at SS | 320 ps | 282.2 ps | run 12, `cb7f205` | met |
+| Outline | 2:1 at 53% | 220.32 x 110.16 um die (24,270 um2), 52.3% at the floorplan | run 12, `cb7f205` | met, fixed |
+| Cells | about 52,000 (estimate) | 52,336 synthesized from the patched RTL, 54,277 routed | run 12, `cb7f205` | recorded |
+| ECO 1 plan | 1 added, 2 removed, 0 moved, at most 6 nets rerouted | 1, 2, 0, 6 (5 rerouted, 1 removed) | run 12, `cb7f205` | met |
+| Vt mix at sign-off | SLVT <= 25%, RVT >= 35% | SLVT 1.6%, LVT 3.1%, RVT 95.3% (own script on the final netlist) | run 12, `cb7f205` | met |
+| Static IR drop | 3% per rail | 1.65% (10.4 mV), fed at the M9 pins | run 12, `cb7f205` | met |
+| DRC, LVS, routing | no marker | 0, passed, 0 | run 12, `cb7f205` | met |
+| Power, functional workload at SS | recorded | 44.8 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 12, `cb7f205` | recorded |
+| Scan shift, four-state reset, Vt count, floorplan and pin order, hand-off views (own checks) | pass | pass on both levels' final netlists and databases, each also failing on its bad input | run 12, `cb7f205` | met |
 
 Memory timing rests on the kit's typical-only views of the two SRAMs, and memory power on Liberty and
 the specification's per-macro estimates, so both are estimates.
+
+## Release 1.1
+
+Release 1.1 is commit `cb7f205`, signed off by run 12 on 2026-12-25: `make signoff RECORD=1` gave
+SIGNOFF PASS on `girasol_det` and `girasol_det_eco1` and passed every own check on both, and
+`signoff run signoff/girasol_det_eco1.toml --release` on that build then gave **SIGNOFF PASS** with 30 checks passed and nothing open (antenna, rebuilt, levels and faults not applicable). The
+hand-off views of release 1.1 (GDS, routed database, LEF abstract, Liberty models at SS and FF,
+netlist, SPEF, SDC of each mode, Vt counts) are built from the ECO 1 database by `make eco1-views` into
+`build/girasol_det_eco1/views/` and checked by `make eco1-check-views`; the integration notes' figures
+are from them. They are not committed.
+
+| Figure | Release 1.0 (run 11) | Release 1.1 (run 12) |
+|---|---|---|
+| Setup at SS / hold at FF | +0.4 ps / +15.6 ps | +0.4 ps / +15.6 ps |
+| Clock-pin slew at TT, port-register offset | 26.7 ps, 33.5 ps | 26.7 ps, 33.5 ps |
+| Cells, cell area | 54,278, 6,938.2 um2 | 54,277, 6,938.1 um2 |
+| RVT / LVT / SLVT | 95.3 / 3.1 / 1.6% | 95.3 / 3.1 / 1.6% |
+| Power at SS on the workload, IR drop | 44.8 mW, 1.65% | 44.8 mW, 1.65% |
+| APB error after a transfer that took effect | possible when `presetn` is released first | never |
 
 ## Release 1.0
 
