@@ -104,8 +104,8 @@ The ``reset_release`` run applies both resets together at their minimum lengths 
 ``pclk`` edge that ``presetn`` allows, and ``rst_n`` rises half a ``clk`` period after one of the ``clk``
 edges around that setup edge. For the first edge the rise is swept from the sixth ``clk`` edge before
 it to the 24th after it, and for the second edge from the 17th before to the 12th after. Each point is
-judged by the rows of the Interface Specification, section 5.1, and the register or word is read back
-at the first transfer that ``rst_n`` allows. In the third row only a write that ends without error is
+judged by the rows of release 1.0's table (Interface Specification, section 5.2), and the register or
+word is read back at the first transfer that ``rst_n`` allows. In the third row only a write that ends without error is
 judged, and it must have taken effect.
 
 2. Runs
@@ -170,7 +170,7 @@ Run                Coverage                                                     
 ``reset_release``  Both resets at their minimum lengths with ``presetn`` released first,
                    and a write at the first or second edge allowed after it while
                    ``rst_n`` rises at each ``clk`` edge around the setup edge
-                   (Interface Specification, section 5.1). Then the registers at their
+                   (Interface Specification, section 5.2). Then the registers at their
                    reset values and a swap.
 =================  ======================================================================  ==============
 
@@ -259,7 +259,7 @@ and the 27 later ones came after the ``clk`` side had answered it, so it ended w
 by the sign-off command and were not run here.
 
 In ``reset_release`` at 889 ps, every write judged by the second row of the Interface Specification,
-section 5.1, ended with ``apb_pslverr`` at P0 + 3 (24 rises, first edge) or P0 + 2 (12 rises, second
+section 5.2, ended with ``apb_pslverr`` at P0 + 3 (24 rises, first edge) or P0 + 2 (12 rises, second
 edge) and left the register or word unchanged. Among the rises of the third row, the write at the
 first edge ended with ``apb_pslverr`` and took effect for the one rise in the ``clk`` cycle before P0,
 and the write at the second edge did so for the 12 rises from the ``clk`` cycle before the first edge
@@ -274,7 +274,7 @@ brings the main reset state to the ``pclk`` side. The slave then holds back by o
 request of a transfer set up at the first edge allowed after ``presetn``. With ``rst_n`` still low at
 that edge, the ``clk`` side has left its reset by the time the request reaches it, so it performs a
 write that the slave ends with ``apb_pslverr``, against the second row of the Interface Specification,
-section 5.1. At 889 ps the run fails at the rises from the first to the tenth ``clk`` edge after the
+section 5.2. At 889 ps the run fails at the rises from the first to the tenth ``clk`` edge after the
 setup edge, where it stops on its tenth failed check. With the same change made by hand to a copy of
 the RTL, it fails at the first 9 rises at 1.0 ns and the first 6 at 1.3 ns.
 
