@@ -127,7 +127,8 @@ flow through global placement with the floorplan check and its fault case (`make
 `signoff run --early` on the placed database. For ECO 1 it also applies the patch to a copy of the
 RTL and testbench (`make eco1-src`), runs the same function sign-off on the patched copy
 (`signoff/girasol_det_eco1.toml`), synthesizes it and runs `signoff run --early` on that netlist. The
-flow runs beside all of these from the start. It ends with a line `ci: N passed, M failed`.
+flow runs beside all of these from the start. It ends with a line `ci: N passed, M failed`. On clean
+clones of `bf82ecf` and `e463c15` with an empty HOME it took 20 and 24 minutes (11 passed, 0 failed).
 
 ## Layout of the repository
 
