@@ -194,6 +194,61 @@ foreach root $tree_roots {
 puts "CLOCK SINK moved $moved registers to a nearer leaf"
 
 # ----------------------------------------------------------------------------
+# Registers on nets above the leaves
+# ----------------------------------------------------------------------------
+
+# The builder can leave a register on a net that also drives clock buffers,
+# above the leaves of its tree: in run 13i a fusion weight register hung on
+# a level-2 net, 27 ps before the register mean and 10 ps before any other.
+# Such a register moves to the nearest net of the same tree that drives no
+# clock buffer of the builder's (the memories' own buffers do not count).
+# Checked on run 13i's tree database: one register moved, spread 42.0 ps to
+# 32.3 ps at SS.
+if {$clock_balance} {
+    proc drives_buffer {net} {
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set master [[[$pin getInst] getMaster] getName]
+            if {![string match clkbuf_* [[$pin getInst] getName]]} continue
+            if {[string match clkbuf_memory_* [[$pin getInst] getName]]} continue
+            if {[string match BUFx*_ASAP7_75t_* $master] || [string match CLKBUF* $master]} { return 1 }
+        }
+        return 0
+    }
+    set lifted 0
+    foreach root $tree_roots {
+        set pure {}
+        set mixed {}
+        foreach leaf [leaf_nets $root] {
+            if {[net_driver $leaf] eq "NULL"} continue
+            if {[string match clkbuf_memory_* [[[net_driver $leaf] getInst] getName]]} continue
+            if {[drives_buffer $leaf]} { lappend mixed $leaf } else { lappend pure $leaf }
+        }
+        if {![llength $pure]} continue
+        foreach net $mixed {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+                set best ""
+                foreach other $pure {
+                    set distance [leaf_distance $iterm $other]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $other
+                        set best_distance $distance
+                    }
+                }
+                $iterm disconnect
+                $iterm connect $best
+                incr lifted
+                puts [format "CLOCK SINK %s from %s above the leaves to %s (%.1f um)" [[$iterm getInst] getName] \
+                    [$net getName] [$best getName] [expr {double($best_distance) / $microns}]]
+            }
+        }
+    }
+    puts "CLOCK SINK moved $lifted registers from nets above the leaves"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
