@@ -38,13 +38,37 @@ Step   What was run                                  Scripts      Result
                                                                   skips kept cells
 13i    the same with the kept cells' supplies        ``62d812e``  -3.8 ps, TNS -52 ps, 31 failing, hold +17.6 ps,
        joined first, by ``make g1250-cts``                        spread 42.0 ps, memories -12.8 to +1.7 ps
+13j    global routing on 13i, by ``make              ``13c43bc``  -2.8 ps, TNS -4.9 ps, hold +20.0 ps at SS, no
+       g1250-groute``                                             overflow, spread 52.9 ps, SLVT 18.4%
+13k    13i's tree database with one register moved   scratch      spread 42.0 ps to 32.3 ps after the tree; made
+       off a net above the leaves (scratch session)  script       the tree stage of ``59f8dd6``
+13l    13k's change, then global routing and design  scratch      spread 39.5 ps before timing repair; with the
+       repair on 13i's tree; then gate delay         script       balance 39.6 ps and setup -163 ps before
+       buffers taken out of late groups and put                   repair (13j: -86.8 ps at that point); the
+       ahead of early leaves (scratch session)                    balance was not taken
 =====  ============================================  ===========  =================================================
 
 The fix in 13d is the one of ``db67527``: the net that ``insert_buffer`` makes gets a number appended
 to the name given to it, so the delay buffer's output net is found from the gate's clock pin. Steps 13c
 to 13f ran with ``RESULTS`` pointing at scratch folders beside the build folder and the stage scripts
 run by hand in the order that make runs them. Step 13i ran by make in the build folder, on 13c's
-placement copied there.
+placement copied there, and 13j by make on 13i's database. Steps 13k and 13l were scratch sessions on
+13i's tree database, whose scripts are not committed; the change of 13k went into ``flow/cts.tcl`` as
+written there.
+
+At global routing (13j) the spread grew from 42.0 ps to 52.9 ps. Its earliest register was a fusion
+weight register that the tree builder had left on a level-2 net of its gate's subtree, above the
+leaves, 27 ps before the register mean after the tree and 10 ps before any other register; its latest
+were the reader 0 bias gate's registers, whose gate the builder had hung on a leaf buffer 66 um away,
+22 ps after the free tree on global-route parasitics against 3 ps on placement estimates. The tree
+stage of ``59f8dd6`` moves a register off a net above the leaves to the nearest leaf of its tree (13k).
+In 13l the spread on global-route parasitics was 39.5 ps, set by the free tree's earliest leaf
+(430.8 ps) and the shadow gate's latest (470.3 ps): the shadow gate's 671 registers alone spread over
+38 ps. Taking the delay buffers out of the six gated groups that came more than 12 ps late brought
+every gated group within 6 ps of the free tree's mean, but did not move the spread, which lies inside
+the free tree and the shadow subtree, and setup before timing repair read -163 ps against -86.8 ps at
+the same point of 13j (13l's own figure before the balance was not taken), since those groups hold the
+fusion and output layers' critical endpoints. The balance was left out of the flow.
 
 2. Findings
 ===========

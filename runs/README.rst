@@ -43,6 +43,8 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 13d  grade, clock tree           a64f207  -25.0   -163     +15.8  --        --     7,335       58,782  69.5% / 16.1% / 14.4%  ``13_speed_grade.rst``
 13e  grade, global route         a64f207  +3.5    0        +19.9  0         --     7,405       59,484  66.2% / 16.2% / 17.6%  ``13_speed_grade.rst``
 13f  grade, GDS, sign-off        a64f207  +0.05   0        +6.1   0         0      7,405       59,484  66.1% / 16.3% / 17.6%  ``13_speed_grade.rst``
+13i  grade, clock tree (make)    62d812e  -3.8    -52      +17.6  --        --     7,331       58,690  69.5% / 16.3% / 14.2%  ``13_speed_grade.rst``
+13j  grade, global route (make)  13c43bc  -2.8    -4.9     +20.0  0         --     7,418       59,534  65.1% / 16.5% / 18.4%  ``13_speed_grade.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.
