@@ -130,9 +130,10 @@ S4    low       Scaling the memory estimates to 1.25 GHz    Estimates kept at 4 
                 would count the clock's rise twice, since   memories' share given to integration is     ir); integration notes
                 Liberty power scales already.               the estimate alone (spec 11.1).
 S5    low       Two detailed routes at once take about 39   The levels' detailed routes take turns by   clean ``make signoff`` of
-                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    all three levels (not run
-                                                            run side by side.                           yet); run 13's route
-                                                                                                        peaked at 20.1 GB
+                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    all three levels, run 14:
+                                                            run side by side.                           routes in turn, the
+                                                                                                        grade's 20.0 GB; machine
+                                                                                                        peak 38.6 GB
 S6    high      The ECO stage's swaps have no Vt bound and  Budget step after the ECO's swaps, and      Vt counts of every stage;
                 could end near 28.5% SLVT; its clock swaps  every stage stops on a missed bound; clock  Vt count of the final
                 contradict RVT clock buffers.               buffers are LVT by plan (spec 11.6).        netlist
@@ -143,16 +144,16 @@ S7    medium    The period is written as 889 in the SDC,    ``CLK_PERIOD`` with 
 S8    medium    The 40 ps target had no defined measure or  Target defined as the register latency      clock group reports of the
                 mechanism, and the reports stopped at       spread at SS; delay buffers ahead of early  tree, global route and
                 global routing.                             gates; reports after the tree, at global    views; sign-off
-                                                            routing and on the final views (spec        clock_skew_ns (63.8 ps in
-                                                            11.3).                                      run 13, open)
+                                                            routing and on the final views (spec        clock_skew_ns 52.2 ps in
+                                                            11.3).                                      run 14, spread 55.6 ps in
+                                                                                                        its views, open
 S9    medium    Synthesis merges a duplicated register      A duplicate must carry a keep attribute     not exercised: no RTL
                 with its original, so a duplicate would do  that reaches the cell, and is counted in    patch was made for the
                 nothing.                                    the netlist (spec 11.5).                    grade
-S10   low       The memory clock pins were outside the      Memories hung after balancing, and each     clock group reports (a
-                skew target, and one was clocked 44 ps      memory's latency against the register mean  trial on run 13's tree: -5
-                after the register mean in an early run.    reported (spec 11.3).                       to +10 ps); sign-off setup
-                                                                                                        and hold at the memory
-                                                                                                        pins
+S10   low       The memory clock pins were outside the      Memories hung after balancing, and each     clock group reports (run
+                skew target, and one was clocked 44 ps      memory's latency against the register mean  14's views: -24.7 to -4.8
+                after the register mean in an early run.    reported (spec 11.3).                       ps); sign-off setup and
+                                                                                                        hold at the memory pins
 S11   low       A chain end in the west half can lie about  Bands of equal flop count; the              grade sign-off
                 177 um from its pin; bands by height were   ``scan_out`` budget judged by sign-off's    (``scan_out`` setup); scan
                 ambiguous.                                  port timing (spec 11.4).                    shift of all eight chains

@@ -354,43 +354,45 @@ The following figures and views rest on estimates or were not checked.
 The speed grade runs ``clk`` at 800 ps and drops into release 1.1's place: its outline, pins, pin
 shapes and pin order are release 1.1's, its cell is ``girasol_det`` with the same ports, and its
 hand-off views are built by ``make g1250-views`` into ``build/girasol_det_1250/views/`` under the same
-names. The figures below are from run 13 (step 13f), a development run of the grade that is not a
-release, with the views written by ``make views`` on that database and checked by ``make check-views``
-with both fault cases. Port figures count from the clock edge at the block's pin, in ps, as in
-section 6.
+names. The figures below are from run 14, the release run of the grade at ``59f8dd6`` (release 1.2),
+with the views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both
+fault cases, within that run's ``make signoff``. Port figures count from the clock edge at the block's
+pin, in ps, as in section 6.
 
 =================================================  ====================  =================  ======
 Figure                                             SS                    FF                 Run
 =================================================  ====================  =================  ======
-``clk`` mean register arrival                      314.3 ps              196.9 ps           run 13
-``clk`` register latency spread                    63.6 ps               45.5 ps            run 13
-``clk`` port registers against the mean, derated   -33.0 ps worst        -21.3 ps worst     run 13
-Memory clock pins against the register mean        +11.3 to +31.3 ps                        run 13
-Samples, setup / hold                              -187 to -109 / 171    -130 to -98 / 127  run 13
-                                                   to 242 ps             to 158 ps
-Strobes, setup / hold                              -166 to -126 / 170    -119 to -103 /     run 13
-                                                   to 228 ps             126 to 144 ps
-LLRs, clock-to-output, earliest to latest          416 to 466 ps         243 to 266 ps      run 13
-APB inputs, setup / hold                           10 to 116 / -15 to    -6 to 43 / 5 to    run 13
-                                                   29 ps                 29 ps
-APB outputs, clock-to-output                       218 to 316 ps         119 to 158 ps      run 13
-Scan outputs, clock-to-output                      292 to 501 ps         156 to 288 ps      run 13
-Power, total, sign-off workload (E)                49.8 mW                                  run 13
-Memories, specification's estimate (E)             15.0 mW                                  run 13
-Memories in the sign-off total (E)                 36.0 mW                                  run 13
-Cells                                              59,484                                   run 13
-Shares, RVT / LVT / SLVT                           66.1 / 16.3 / 17.6%                      run 13
+``clk`` mean register arrival                      320.0 ps              199.5 ps           run 14
+``clk`` register latency spread                    55.6 ps               43.7 ps            run 14
+``clk`` port registers against the mean, derated   -39.9 ps worst        -25.1 ps worst     run 14
+Memory clock pins against the register mean        -24.7 to -4.8 ps                         run 14
+Samples, setup / hold                              -166 to -78 / 136     -120 to -88 / 117  run 14
+                                                   to 217 ps             to 145 ps
+Strobes, setup / hold                              -176 to -124 / 169    -125 to -102 /     run 14
+                                                   to 238 ps             125 to 152 ps
+LLRs, clock-to-output, earliest to latest          416 to 467 ps         243 to 266 ps      run 14
+APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 14
+                                                   29 ps                 28 ps
+APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 14
+Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 14
+Power, total, sign-off workload (E)                49.9 mW                                  run 14
+Memories, specification's estimate (E)             15.0 mW                                  run 14
+Memories in the sign-off total (E)                 36.0 mW                                  run 14
+Cells                                              59,593                                   run 14
+Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 14
 =================================================  ====================  =================  ======
 
 The memories' share of the grade is the specification's estimate alone, 4 mW for each line buffer and
 1 mW for each zone memory, unscaled. The sign-off total adds these estimates to the kit's Liberty power
 of each macro, which scales with the clock (21.0 mW of the 36.0 mW at 1.25 GHz), so the total counts the
-memories twice as in section 7, and the block without that double count is about 28.8 mW, an
+memories twice as in section 7, and the block without that double count is about 29.0 mW, an
 estimate.
 
-The scan outputs meet their functional budget at 800 ps. The latest, 501 ps after the clock edge at the
-pin at SS, is 187 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
-leaves, because every ``clk`` chain of the grade ends in the west half. The memory clock pins are later
-than the registers in run 13. The tree stage now hangs each memory's buffer one level higher, which in a
-trial on run 13's tree brought them within 10 ps of the register mean, but no views have been written
-from such a tree.
+The scan outputs meet their functional budget at 800 ps. The latest, 524 ps after the clock edge at the
+pin at SS, is 204 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
+leaves, because every ``clk`` chain of the grade ends in the west half. The memory clock pins are 5 to
+25 ps before the register mean. The register latency spread at SS, 55.6 ps, is over the
+specification's 40 ps (section 11.3): on global-route parasitics it was 39.5 ps, and on the routed
+wires the gated subtrees came later than the free tree (the output layer's bias gate 42 ps after the
+free tree's mean, the shadow gate's latest registers 44 ps), which the top sees as this spread and as
+the port figures above.

@@ -17,6 +17,10 @@ south and west pins marked, supply straps and routing left out.
 
 ## Status
 
+Release 1.2, the speed grade `girasol_det_1250` at 800 ps, is **signed off** by run 14 at `59f8dd6`
+together with releases 1.0 and 1.1 rebuilt in the same `make signoff`; its register latency spread is
+open (see the speed grade's section below).
+
 Release 1.1 is **signed off**. It is release 1.0 with ECO 1, which removes the APB slave's `presetn`
 reset from its main reset synchronizer, so that a transfer that ends with `apb_pslverr` has had no
 effect and one that ends without it has taken effect, for any time at which `rst_n` rises (interface,
@@ -63,48 +67,52 @@ table says so.
 Memory timing rests on the kit's typical-only views of the two SRAMs, and memory power on Liberty and
 the specification's per-macro estimates, so both are estimates.
 
-## Speed grade girasol_det_1250 (release 1.2, open)
+## Speed grade girasol_det_1250 (release 1.2)
 
 The speed grade is release 1.1's function at a `clk` period of 800 ps (2.5 Gb/s), in release 1.1's
 outline, ports, pins and pin order, as its own level `girasol_det_1250` (specification, section 11;
 design review, section 3). It is built from the shared scripts with the settings of
 `flow/levels/girasol_det_1250.tcl`: release 1.1's outline, scan chains out and back from the west
 edge, clock gates at the centre of their registers, LVT clock buffers with delay buffers ahead of early
-gates, memory clock buffers raised toward the register mean, and a Vt budget of at most 20% SLVT and
-at least 40% RVT at every stage. Its source is ECO 1's patched copy with no patch of its own.
+gates, memory clock buffers raised toward the register mean, registers moved off nets above the tree's
+leaves, and a Vt budget of at most 20% SLVT and at least 40% RVT at every stage. Its source is ECO 1's
+patched copy with no patch of its own.
 
 ![Speed grade layout](runs/layout_g1250.png)
 
-The picture above is run 13's database of the grade (step 13f, scripts of `a64f207` with the fix that
-the record names), drawn by `scripts/layout_png.py`. The units sit as in the release, in the same
-outline.
+The picture above is the grade's final database of run 14 at `59f8dd6`, drawn by
+`scripts/layout_png.py`. The units sit as in the release, in the same outline.
 
-It is **not released**. Run 13 (`runs/13_speed_grade.rst`) took it to a routed database on which the
-sign-off command passed every check but `record`, the first time. The same run with `--record` then
-gave **SIGNOFF PASS** (29 passed; record not applicable while it records), and wrote the grade's rows
-of `runs/signoff.csv`. Every own check passed on that database as well: scan shift of all eight chains,
-the four-state run on the netlist, the Vt count, the floorplan, pin order and scan check, and the
-hand-off views with their check and both fault cases. Run 13 is a development run made stage by stage with scripts of
-`a64f207` and a fix, not a `make` run, and the tree stage has been changed since. Release 1.2 needs one
-`make signoff` from a clean checkout, with an empty build folder, that builds and signs off all three
-levels, and that has not been run.
+Release 1.2 is commit `59f8dd6`, made by run 14 (`runs/14_release_1_2.rst`) on 2026-12-26: one
+`make signoff RECORD=1` from a fresh clone with an empty build folder and the lock beside it rebuilt
+release 1.0 and ECO 1 to their released netlists (digests matched), built the grade, and gave
+**SIGNOFF PASS** on all three levels (`girasol_det` 28 passed, `girasol_det_eco1` 29, `girasol_det_1250`
+29), with every own check passed on each level (`signoff: 41 passed, 0 failed`, 5 hours 17 minutes). `signoff run signoff/girasol_det_1250.toml
+--release` on that build then gave **SIGNOFF PASS** with 30 checks passed and no check open (antenna,
+rebuilt, levels and faults not applicable; record passed against the rows that the run had written),
+started while the grade's own checks still ran. One target of the specification is not met: the
+register latency spread at SS, 55.6 ps against 40 ps. It names no sign-off check, and stands as the
+project's own row in `signoff/pending`, written after the run.
 
-| Target | Specification | Measured (run 13, 13f database) | State |
+| Target | Specification | Measured (run 14, `59f8dd6`) | State |
 |---|---|---|---|
-| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +0.05 ps (+151.3 ps at TT, +203.7 ps at FF) | met, no margin |
-| Hold, every corner, both modes | slack >= 0 | +6.1 ps at FF, +13.0 ps at TT, +15.1 ps at SS | met |
-| Shift at 100 MHz, setup | slack >= 0 | +407.8 ps at SS | met |
+| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +1.4 ps (+153.8 ps at TT, +197.6 ps at FF) | met |
+| Hold, every corner, both modes | slack >= 0 | +8.2 ps at FF, +17.4 ps at TT, +24.8 ps at SS | met |
+| Shift at 100 MHz, setup | slack >= 0 | +410.2 ps at SS | met |
 | Outline, ports, pins, pin order | release 1.1's | frozen table and width and height goals passed | met |
 | Placement target before the tree | -40 ps or better | -10.6 ps (123 endpoints) | met |
-| Register clock skew at SS | 40 ps | 63.8 ps (sign-off figure); 42.0 ps after the tree with the current tree stage (run 13i, not routed) | **open** |
-| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 32.8 ps, 21.2 ps | met |
+| Register latency spread at SS (specification's measure) | 40 ps | 32.3 ps after the tree, 39.5 ps at global routing, 55.6 ps on the final database (hand-off views); the sign-off command's register clock skew 52.2 ps | **open** |
+| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 32.5 ps (sign-off; -39.9 ps worst in the flow's own report, scan ports included), 21.8 ps | met |
 | Every `clk` chain ends in the west | first and last flop west of the core centre | all seven (own check) | met |
-| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 17.6% SLVT, at least 66.1% RVT | met |
-| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 17.6%, 66.1% | met |
+| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 20.0% SLVT, at least 63.4% RVT | met, at the bound |
+| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 20.0%, 63.4% (own count on the final netlist) | met |
 | Static IR drop | 3% per rail | 1.73% | met |
-| Power at SS (memories by estimate and Liberty) | recorded | 49.8 mW, of which 36.0 mW in the memories (E) | recorded |
-| Detailed route, peak memory | one route at a time | 66 minutes, 20.1 GB | recorded |
-| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | not run | **open** |
+| Power at SS (memories by estimate and Liberty) | recorded | 49.9 mW, of which 36.0 mW in the memories (E) | recorded |
+| Detailed route, peak memory | one route at a time | grade 74.5 minutes and 20.0 GB, beside the release's stages; machine peak 38.6 GB (sampled) | recorded |
+| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | SIGNOFF PASS on each, digests matched | met |
+
+The development runs before it (run 13, `runs/13_speed_grade.rst`) were made stage by stage and are
+not releases; their figures stay in the run table.
 
 ## Release 1.1
 
