@@ -130,6 +130,7 @@ INPUTS_route  = $(RESULTS)/5_1_groute.odb flow/settings.tcl $(LEVEL_FILE) flow/c
 INPUTS_vt     = $(RESULTS)/5_2_route.odb flow/settings.tcl $(LEVEL_FILE) flow/common.tcl flow/corners.tcl flow/extract.tcl flow/vt.tcl \
                 constraints/func.sdc constraints/period.sdc constraints/common.sdc constraints/flow.sdc
 INPUTS_eco    = $(RESULTS)/5_3_vt.odb flow/settings.tcl $(LEVEL_FILE) flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl \
+                flow/scan.tcl scripts/clock_groups.tcl scripts/port_skew.tcl \
                 constraints/func.sdc constraints/period.sdc constraints/common.sdc constraints/flow.sdc
 INPUTS_final  = $(RESULTS)/5_4_eco.odb flow/settings.tcl $(LEVEL_FILE) flow/common.tcl flow/finish.tcl
 INPUTS_gds    = $(RESULTS)/6_final.def

@@ -105,6 +105,178 @@ foreach entry $slow_clock_nets {
 puts "ECO clock buffers swapped: $clock_swaps"
 
 # ----------------------------------------------------------------------------
+# Register clock latency spread
+# ----------------------------------------------------------------------------
+
+# The speed grade holds the register latency spread at SS to 40 ps. After the
+# tree and at global routing it was 32.3 and 39.5 ps, but on the routed wires
+# of run 14 it was 55.6 ps: the tree's root splits into a branch to the free
+# registers (299 to 329 ps) and one to the gated subtrees (317 to 355 ps), and
+# the detailed routes made the second branch late against the first. A clock
+# cell swapped one flavour faster or slower keeps its footprint and its
+# wires, so the spread is closed here on extracted parasitics. Each round
+# takes, from the top of the tree down, the first cell above the latest
+# registers whose earliest register stays one step above the block's earliest
+# and swaps it faster, and the first cell above the earliest registers whose
+# latest stays one step under the block's latest and swaps it slower, never
+# back the way that an earlier round swapped it. A round that does not narrow
+# the spread, or that takes hold below its floor, is undone, and its cells are
+# not tried again. The spread is read here with the flow's driving cell on
+# the clock port, as sign-off reads it; the hand-off views, with none, read it
+# about 4 ps wider, hence the target under 40 ps.
+if {$clock_balance} {
+    source flow/scan.tcl
+    source scripts/clock_groups.tcl
+
+    set spread_target 34.0
+    set latency_step  6.0
+    set latency_tol   2.0
+    set vt_slower {SL L L R}
+
+    proc register_latencies {corner} {
+        lassign [::clock_arrival::measure clk] name pins means
+        set latencies [dict create]
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} continue
+            dict set latencies [sta::sta_to_db_inst [$pin instance]] [sta::time_sta_ui [dict get $corners $corner]]
+        }
+        if {![dict size $latencies]} { error "no register latency on clk at $corner" }
+        return $latencies
+    }
+
+    # The clock cells below a net that lead to registers, each with its own
+    # subtree, and the latencies of all registers below the net
+    proc clock_subtree {net latencies} {
+        set nodes {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $latencies $inst]} {
+                lappend registers [dict get $latencies $inst]
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|ICG)} $master]} continue
+            set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$output eq "NULL"} continue
+            set child [clock_subtree $output $latencies]
+            if {![llength [dict get $child registers]]} continue
+            lappend nodes [list $inst $child]
+            lappend registers {*}[dict get $child registers]
+        }
+        return [dict create nodes $nodes registers $registers]
+    }
+
+    proc can_swap {inst map} {
+        return [expr {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] && [dict exists $map $vt]}]
+    }
+
+    proc pick_cells {tree side low high} {
+        set picked {}
+        foreach entry [dict get $tree nodes] {
+            lassign $entry inst child
+            set registers [dict get $child registers]
+            set min [tcl::mathfunc::min {*}$registers]
+            set max [tcl::mathfunc::max {*}$registers]
+            if {$side eq "late"} {
+                if {$max < $high - $::latency_tol} continue
+                set room [expr {$min - $::latency_step >= $low}]
+                set map $::faster
+            } else {
+                if {$min > $low + $::latency_tol} continue
+                set room [expr {$max + $::latency_step <= $high}]
+                set map $::vt_slower
+            }
+            # A cell swapped one way is not swapped back, or the tree's
+            # two branches trade places round after round
+            set other [expr {$side eq "late" ? "early" : "late"}]
+            if {$room && [can_swap $inst $map] && ![dict exists $::latency_moved $inst $other] \
+                    && ![dict exists $::latency_moved $inst tried]} {
+                lappend picked $inst
+            } else {
+                lappend picked {*}[pick_cells $child $side $low $high]
+            }
+        }
+        return $picked
+    }
+
+    set root [[$block findBTerm clk] getNet]
+    set hold_start [worst min]
+    set hold_floor [expr {min($hold_start, 5.0)}]
+    set latency_swaps {}
+    set latency_moved [dict create]
+    set last_spread ""
+    set last_round 12
+    for {set round 0} {$round <= $last_round} {incr round} {
+        set latencies [register_latencies slow]
+        set values [dict values $latencies]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set spread [expr {$high - $low}]
+        set hold [worst min]
+        puts [format "ECO clock latency round %d: %.1f to %.1f ps at SS, spread %.1f ps, hold %.1f ps" \
+            $round $low $high $spread $hold]
+        if {$last_spread ne "" && ($spread >= $last_spread || $hold < $hold_floor)} {
+            # The round's cells are tried no more, so that the next round
+            # takes the cells below them, each moving fewer registers
+            foreach entry $round_swaps {
+                lassign $entry inst master
+                $inst swapMaster $master
+                dict set latency_moved $inst tried 1
+            }
+            set latency_swaps [lrange $latency_swaps 0 end-[llength $round_swaps]]
+            puts "ECO clock latency round $round undone"
+            set spread $last_spread
+            set low $last_low
+            set high $last_high
+        }
+        if {$spread <= $spread_target || $round == $last_round} break
+        # The cells on the port's net keep their flavour: the top sets the
+        # port's slew, and a flavour's delay follows it. Swapped there in a
+        # trial on run 14's database, the spread was 34.5 ps with the flow's
+        # driving cell on the port and 45.8 ps with none.
+        set tree [dict create nodes {}]
+        foreach entry [dict get [clock_subtree $root $latencies] nodes] {
+            dict lappend tree nodes {*}[dict get [lindex $entry 1] nodes]
+        }
+        set round_swaps {}
+        foreach side {late early} map [list $faster $vt_slower] {
+            foreach inst [pick_cells $tree $side $low $high] {
+                set master [$inst getMaster]
+                if {![can_swap $inst $map]} continue
+                regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt
+                $inst swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get $map $vt]]
+                lappend round_swaps [list $inst $master]
+                dict set latency_moved $inst $side 1
+                puts "ECO clock latency $side [$inst getName] [$master getName] to [[$inst getMaster] getName]"
+            }
+        }
+        if {![llength $round_swaps]} break
+        lappend latency_swaps {*}$round_swaps
+        set last_spread $spread
+        set last_low $low
+        set last_high $high
+    }
+    puts "ECO clock latency cells swapped: [llength $latency_swaps]"
+
+    # A slower clock cell can take a clock net over the slew target again
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        while {[clock_net_slew $net] > $slew_target && [swap_faster $driver]} {
+            incr clock_swaps
+            puts [format "ECO clock slew on %s, driver %s now %s, %.1f ps" [$net getName] \
+                [$driver getName] [[$driver getMaster] getName] [clock_net_slew $net]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Signal slew
 # ----------------------------------------------------------------------------
 
@@ -204,6 +376,11 @@ tee -file $report -append -quiet {report_checks -path_delay min -corner fast -fi
 tee -file $report -append {report_worst_paths 20}
 
 report_cells "ECO" $results/reports/5_4_eco_cells.txt
+if {$clock_balance} {
+    report_clock_groups clk $results/reports/5_4_eco_clock_groups.txt
+    source scripts/port_skew.tcl
+    foreach clock {clk pclk} { report_port_skew $clock $results/reports/5_4_eco_port_skew_$clock.txt }
+}
 
 file delete $results/5_4_eco.spef
 write_db $results/5_4_eco.odb

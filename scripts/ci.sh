@@ -73,8 +73,10 @@ step model python3 model/test_model.py
 step xcheck tests/xcheck/run.sh
 step xcheck_fault must_fail xcheck_fault_run "^XCHECK FAIL" tests/xcheck/run.sh --patch tests/cases/xcheck_unreset_busy.patch
 
-# Vt count, failing on a netlist over the SLVT share
+# Vt count, failing on a netlist over the SLVT share, and the clock spread
+# check failing on run 14's report
 step vt_count_fault python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix_slvt_heavy.v
+step clock_spread_fault python3 scripts/clock_spread.py --expect-fail tests/cases/clock_groups_wide.txt
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function finish $function_pid "$out/signoff_function_run.log"

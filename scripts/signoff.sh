@@ -135,6 +135,12 @@ step g1250_views       make --no-print-directory g1250-views
 step g1250_views_check make --no-print-directory g1250-check-views
 step g1250_views_fault make --no-print-directory g1250-check-views-fault
 
+# Register clock latency spread at SS, on the hand-off views and as the ECO
+# stage read it with the flow's constraints, against the specification's 40 ps
+step g1250_clock_spread       python3 scripts/clock_spread.py "$grade/views/reports/clock_groups_SS.txt" \
+                              "$grade/reports/5_4_eco_clock_groups.txt"
+step g1250_clock_spread_fault python3 scripts/clock_spread.py --expect-fail tests/cases/clock_groups_wide.txt
+
 step g1250_scan_shift       scripts/scan_shift.sh --out build/scan_shift_g1250 \
                             --stitch "$grade/reports/scan_chains.txt" "$grade/6_final.v"
 step g1250_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_g1250 --fault "$grade/6_final.v"
