@@ -12,22 +12,22 @@ eco=${ECO1:-build/girasol_det_eco1}
 grade=build/girasol_det_1250
 out=build/signoff_own
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+steps=$out/steps.txt
+rm -f "$steps" "$out"/*.done
+: > "$steps"
 
-# Every step runs, whatever the one before gave, and the summary names each miss
+# Every step runs, whatever the one before gave, and the summary names each
+# miss. Each verdict goes to one file, since two chains of steps run at once.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   echo "=== $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$steps"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAIL $name" >> "$steps"
     echo "FAIL $name ($((SECONDS - start)) s)"
   fi
   tail -n 12 "$out/$name.log"
@@ -55,19 +55,59 @@ finish() {
 }
 
 # The release and the speed grade build side by side from the start. Their
-# detailed routes take turns by the Makefile's lock.
+# detailed routes take turns by the Makefile's lock. The grade's build is the
+# first step of its own chain below.
 build_start=$SECONDS
 make --no-print-directory gds > "$out/release_build.log" 2>&1 &
 release_pid=$!
-make --no-print-directory g1250 > "$out/g1250_build.log" 2>&1 &
-grade_pid=$!
+
+# The speed grade's steps run beside the release's and the ECO's from the end
+# of the grade's build: in run 14 they waited 53 minutes behind the ECO's.
+# The grade's frozen pins are judged against the ECO's final database, so its
+# verdict waits for the ECO's stage.
+wait_for() {
+  while [[ ! -e $out/$1.done ]]; do sleep 20; done
+  return "$(cat "$out/$1.done")"
+}
+
+grade_chain() {
+  step g1250_build make --no-print-directory g1250
+  echo "speed grade to GDS: $((SECONDS - build_start)) s from the start"
+  wait_for eco1 || echo "ECO 1's stage failed"
+  step g1250_signoff verdict girasol_det_1250
+
+  step g1250_views       make --no-print-directory g1250-views
+  step g1250_views_check make --no-print-directory g1250-check-views
+  step g1250_views_fault make --no-print-directory g1250-check-views-fault
+
+  # Register clock latency spread at SS, on the hand-off views and as the ECO
+  # stage read it with the flow's constraints, against the specification's 40 ps
+  step g1250_clock_spread       python3 scripts/clock_spread.py "$grade/views/reports/clock_groups_SS.txt" \
+                                "$grade/reports/5_4_eco_clock_groups.txt"
+  step g1250_clock_spread_fault python3 scripts/clock_spread.py --expect-fail tests/cases/clock_groups_wide.txt
+
+  step g1250_scan_shift       scripts/scan_shift.sh --out build/scan_shift_g1250 \
+                              --stitch "$grade/reports/scan_chains.txt" "$grade/6_final.v"
+  step g1250_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_g1250 --fault "$grade/6_final.v"
+  step g1250_xcheck_rtl       tests/xcheck/run.sh "$grade/src/rtl"
+  step g1250_xcheck_netlist   tests/xcheck/run.sh --netlist "$grade/6_final.v" --out build/xcheck/g1250_gate
+  step g1250_xcheck_fault     tests/xcheck/run.sh --netlist "$grade/6_final.v" --fault --out build/xcheck/g1250_gate_fault
+  step g1250_vt_count         python3 scripts/vt_count.py "$grade/6_final.v"
+  step g1250_floorplan        make --no-print-directory g1250-check-floorplan FLOORPLAN_DB="$grade/6_final.odb"
+  step g1250_floorplan_fault  make --no-print-directory g1250-check-floorplan-fault
+  step g1250_scan_west_fault  make --no-print-directory g1250-check-floorplan-scan-fault SCAN_FAULT_DB="$eco/6_final.odb"
+  step g1250_vt_budget_fault  make --no-print-directory g1250-check-vt-budget-fault
+}
+grade_chain > "$out/grade_chain.log" 2>&1 &
+chain_pid=$!
+
 step release_build finish $release_pid "$out/release_build.log"
 echo "release to GDS: $((SECONDS - build_start)) s"
 
 # The ECO's stage edits release 1.0's final database, so it starts as soon as
 # that exists and runs beside the release's sign-off
 eco_start=$SECONDS
-make --no-print-directory eco1 > "$out/eco1.log" 2>&1 &
+( make --no-print-directory eco1 > "$out/eco1.log" 2>&1; echo $? > "$out/eco1.done" ) &
 eco_pid=$!
 
 # ----------------------------------------------------------------------------
@@ -97,10 +137,9 @@ step floorplan_fault  make --no-print-directory check-floorplan-fault
 
 eco_done() {
   wait "$eco_pid"
-  local status=$?
   cat "$out/eco1.log"
   echo "ECO stage to GDS: $((SECONDS - eco_start)) s from its start"
-  return $status
+  return "$(cat "$out/eco1.done")"
 }
 step eco1             eco_done
 step eco1_signoff     verdict girasol_det_eco1
@@ -127,32 +166,14 @@ step release_netlists_fault scripts/release_netlists.sh --fault
 # Speed grade
 # ----------------------------------------------------------------------------
 
-step g1250_build finish $grade_pid "$out/g1250_build.log"
-echo "speed grade to GDS: $((SECONDS - build_start)) s from the start"
-step g1250_signoff verdict girasol_det_1250
+wait "$chain_pid"
+echo
+echo "=== speed grade's steps, run beside the above"
+cat "$out/grade_chain.log"
 
-step g1250_views       make --no-print-directory g1250-views
-step g1250_views_check make --no-print-directory g1250-check-views
-step g1250_views_fault make --no-print-directory g1250-check-views-fault
-
-# Register clock latency spread at SS, on the hand-off views and as the ECO
-# stage read it with the flow's constraints, against the specification's 40 ps
-step g1250_clock_spread       python3 scripts/clock_spread.py "$grade/views/reports/clock_groups_SS.txt" \
-                              "$grade/reports/5_4_eco_clock_groups.txt"
-step g1250_clock_spread_fault python3 scripts/clock_spread.py --expect-fail tests/cases/clock_groups_wide.txt
-
-step g1250_scan_shift       scripts/scan_shift.sh --out build/scan_shift_g1250 \
-                            --stitch "$grade/reports/scan_chains.txt" "$grade/6_final.v"
-step g1250_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_g1250 --fault "$grade/6_final.v"
-step g1250_xcheck_rtl       tests/xcheck/run.sh "$grade/src/rtl"
-step g1250_xcheck_netlist   tests/xcheck/run.sh --netlist "$grade/6_final.v" --out build/xcheck/g1250_gate
-step g1250_xcheck_fault     tests/xcheck/run.sh --netlist "$grade/6_final.v" --fault --out build/xcheck/g1250_gate_fault
-step g1250_vt_count         python3 scripts/vt_count.py "$grade/6_final.v"
-step g1250_floorplan        make --no-print-directory g1250-check-floorplan FLOORPLAN_DB="$grade/6_final.odb"
-step g1250_floorplan_fault  make --no-print-directory g1250-check-floorplan-fault
-step g1250_scan_west_fault  make --no-print-directory g1250-check-floorplan-scan-fault SCAN_FAULT_DB="$eco/6_final.odb"
-step g1250_vt_budget_fault  make --no-print-directory g1250-check-vt-budget-fault
-
+passed=$(grep -c "^PASS" "$steps")
+failed=$(grep -c "^FAIL" "$steps")
+failures=$(sed -n 's/^FAIL / /p' "$steps" | tr -d '\n')
 echo
 echo "signoff: $passed passed, $failed failed"
 if [[ $failed -ne 0 ]]; then
