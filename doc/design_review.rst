@@ -142,11 +142,12 @@ S7    medium    The period is written as 889 in the SDC,    ``CLK_PERIOD`` with 
                 shared SDC would change the release.        modes and design file give 800; new steps   digests in ``make
                                                             are off in the release's settings.          signoff``
 S8    medium    The 40 ps target had no defined measure or  Target defined as the register latency      clock group reports of the
-                mechanism, and the reports stopped at       spread at SS; delay buffers ahead of early  tree, global route and
-                global routing.                             gates; reports after the tree, at global    views; sign-off
-                                                            routing and on the final views (spec        clock_skew_ns 52.2 ps in
-                                                            11.3).                                      run 14, spread 55.6 ps in
-                                                                                                        its views, open
+                mechanism, and the reports stopped at       spread at SS; delay buffers ahead of early  tree, global route, ECO
+                global routing.                             gates; reports after the tree, at global    stage and views; own
+                                                            routing, after the ECO stage and on the     spread check: run 14 55.6
+                                                            final views; clock cell Vt swaps in the     ps in its views (open),
+                                                            routed ECO stage (spec 11.3).               run 15 37.6 ps (33.5 ps
+                                                                                                        after the ECO stage)
 S9    medium    Synthesis merges a duplicated register      A duplicate must carry a keep attribute     not exercised: no RTL
                 with its original, so a duplicate would do  that reaches the cell, and is counted in    patch was made for the
                 nothing.                                    the netlist (spec 11.5).                    grade

@@ -354,32 +354,33 @@ The following figures and views rest on estimates or were not checked.
 The speed grade runs ``clk`` at 800 ps and drops into release 1.1's place: its outline, pins, pin
 shapes and pin order are release 1.1's, its cell is ``girasol_det`` with the same ports, and its
 hand-off views are built by ``make g1250-views`` into ``build/girasol_det_1250/views/`` under the same
-names. The figures below are from run 14, the release run of the grade at ``59f8dd6`` (release 1.2),
-with the views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both
-fault cases, within that run's ``make signoff``. Port figures count from the clock edge at the block's
-pin, in ps, as in section 6.
+names. The figures below are from run 15 at ``a134204``, the grade's ECO stage with the clock latency
+swaps and every stage after it on a copy of run 14's build (release 1.2 at ``59f8dd6``), with the views
+written by ``make g1250-views`` and checked by ``make g1250-check-views``. Run 14's figures, before
+those swaps, are in its record. Port figures count from the clock edge at the block's pin, in ps, as in
+section 6.
 
 =================================================  ====================  =================  ======
 Figure                                             SS                    FF                 Run
 =================================================  ====================  =================  ======
-``clk`` mean register arrival                      320.0 ps              199.5 ps           run 14
-``clk`` register latency spread                    55.6 ps               43.7 ps            run 14
-``clk`` port registers against the mean, derated   -39.9 ps worst        -25.1 ps worst     run 14
-Memory clock pins against the register mean        -24.7 to -4.8 ps                         run 14
-Samples, setup / hold                              -166 to -78 / 136     -120 to -88 / 117  run 14
-                                                   to 217 ps             to 145 ps
-Strobes, setup / hold                              -176 to -124 / 169    -125 to -102 /     run 14
-                                                   to 238 ps             125 to 152 ps
-LLRs, clock-to-output, earliest to latest          416 to 467 ps         243 to 266 ps      run 14
-APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 14
+``clk`` mean register arrival                      324.1 ps              200.8 ps           run 15
+``clk`` register latency spread                    37.6 ps               36.6 ps            run 15
+``clk`` port registers against the mean, derated   -33.8 ps worst        -22.2 ps worst     run 15
+Memory clock pins against the register mean        -21.4 to -1.5 ps      -14.0 to +4.0 ps   run 15
+Samples, setup / hold                              -173 to -85 / 144     -122 to -90 / 119  run 15
+                                                   to 225 ps             to 148 ps
+Strobes, setup / hold                              -183 to -141 / 186    -127 to -107 /     run 15
+                                                   to 246 ps             130 to 154 ps
+LLRs, clock-to-output, earliest to latest          424 to 474 ps         245 to 268 ps      run 15
+APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 15
                                                    29 ps                 28 ps
-APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 14
-Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 14
-Power, total, sign-off workload (E)                49.9 mW                                  run 14
-Memories, specification's estimate (E)             15.0 mW                                  run 14
-Memories in the sign-off total (E)                 36.0 mW                                  run 14
-Cells                                              59,593                                   run 14
-Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 14
+APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 15
+Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 15
+Power, total, sign-off workload (E)                50.0 mW                                  run 15
+Memories, specification's estimate (E)             15.0 mW                                  run 15
+Memories in the sign-off total (E)                 36.0 mW                                  run 15
+Cells                                              59,593                                   run 15
+Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 15
 =================================================  ====================  =================  ======
 
 The memories' share of the grade is the specification's estimate alone, 4 mW for each line buffer and
@@ -389,10 +390,10 @@ memories twice as in section 7, and the block without that double count is about
 estimate.
 
 The scan outputs meet their functional budget at 800 ps. The latest, 524 ps after the clock edge at the
-pin at SS, is 204 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
-leaves, because every ``clk`` chain of the grade ends in the west half. The memory clock pins are 5 to
-25 ps before the register mean. The register latency spread at SS, 55.6 ps, is over the
-specification's 40 ps (section 11.3): on global-route parasitics it was 39.5 ps, and on the routed
-wires the gated subtrees came later than the free tree (the output layer's bias gate 42 ps after the
-free tree's mean, the shadow gate's latest registers 44 ps), which the top sees as this spread and as
-the port figures above.
+pin at SS, is 200 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
+leaves, because every ``clk`` chain of the grade ends in the west half. The memory clock pins are up to
+21 ps before the register mean at SS. The register latency spread at SS, 37.6 ps, is within the
+specification's 40 ps (section 11.3). In run 14 it was 55.6 ps, since the routed wires had made the
+gated subtrees late against the free tree; the ECO stage's clock cell swaps moved the free tree about
+10 ps later and the gated subtrees up to 11 ps earlier, so the LLR outputs leave about 7 ps later than
+in run 14 and the sample inputs need about 7 ps more hold.

@@ -484,9 +484,18 @@ spread at SS to 40 ps, 5% of the period, by these steps:
 3. The builder balances only coarsely, so after the tree each gate whose registers are clocked earlier
    than the free tree's mean by more than half a delay buffer gets a delay buffer ahead of its clock
    pin, round by round, and the port budgets are taken again from the new mean.
-4. The flow reports after the tree, after global routing and on the final database (at SS and FF in
-   the hand-off views) the register latencies by group, their spread, each memory clock pin's latency
-   against the register mean, and the port registers' offsets from the mean, scan ports included.
+4. The flow reports after the tree, after global routing, after the routed ECO stage and on the final
+   database (at SS and FF in the hand-off views) the register latencies by group, their spread, each
+   memory clock pin's latency against the register mean, and the port registers' offsets from the
+   mean, scan ports included.
+5. Detailed routing moves the branches of the tree against each other. In the routed ECO stage the
+   spread is read again on extracted parasitics, and clock buffers and gates are swapped one Vt
+   flavour faster above the latest registers and one slower above the earliest, from the top of the
+   tree down and round by round, until the spread is 34 ps or less. A swap keeps the cell's footprint
+   and wires. The cells on the clock port's net keep their flavour, since the top sets the port's
+   slew. A round that widens the spread or takes hold below 5 ps is undone, and its cells are not
+   tried again. An own check holds the spread on the final database, in the hand-off views and as the
+   ECO stage reads it, to 40 ps.
 
 Balancing gives nothing to a path from a free register to a free register. The Booth digit registers
 of the fusion layer are free, and each drives the selects of all five hidden channels, so their paths

@@ -22,7 +22,8 @@ empty build folder, with both levels signed off, and its row gives the ECO's dat
 1.0's netlist), and 13f's slacks are the sign-off command's; 13i and 13j were made by make in the
 working build folder, and their slacks are the flow's own. Run 14 is one ``make signoff`` of all three
 levels from a clean checkout with an empty build folder, release 1.2, and its row gives the speed
-grade's database with the sign-off command's slacks.
+grade's database with the sign-off command's slacks. Run 15 took a copy of run 14's build through
+the grade's new ECO stage and everything after it, and its slacks are the sign-off command's.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -49,6 +50,7 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 13i  grade, clock tree (make)    62d812e  -3.8    -52      +17.6  --        --     7,331       58,690  69.5% / 16.3% / 14.2%  ``13_speed_grade.rst``
 13j  grade, global route (make)  13c43bc  -2.8    -4.9     +20.0  0         --     7,418       59,534  65.1% / 16.5% / 18.4%  ``13_speed_grade.rst``
 14   3 levels, SIGNOFF PASS      59f8dd6  +1.4    0        +8.2   0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``14_release_1_2.rst``
+15   grade ECO, SIGNOFF PASS     a134204  +6.5    0        +12.0  0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``15_clock_spread_eco.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

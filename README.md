@@ -17,9 +17,12 @@ south and west pins marked, supply straps and routing left out.
 
 ## Status
 
-Release 1.2, the speed grade `girasol_det_1250` at 800 ps, is **signed off** by run 14 at `59f8dd6`
-together with releases 1.0 and 1.1 rebuilt in the same `make signoff`; its register latency spread is
-open (see the speed grade's section below).
+Release 1.2, the speed grade `girasol_det_1250` at 800 ps, was signed off by run 14 at `59f8dd6`
+together with releases 1.0 and 1.1 rebuilt in the same `make signoff`, with its register latency
+spread open at 55.6 ps against 40 ps. The routed ECO stage of `a134204` closes that spread by clock
+cell Vt swaps: run 15, a development run on a copy of run 14's build, gave 37.6 ps in the hand-off views
+(33.5 ps with the flow's constraints) and SIGNOFF PASS on the grade with setup +6.5 ps at SS and hold
++12.0 ps at FF. The release run of that flow is described in the speed grade's section below.
 
 Release 1.1 is **signed off**. It is release 1.0 with ECO 1, which removes the APB slave's `presetn`
 reset from its main reset synchronizer, so that a transfer that ends with `apb_pslverr` has had no
@@ -75,7 +78,8 @@ design review, section 3). It is built from the shared scripts with the settings
 `flow/levels/girasol_det_1250.tcl`: release 1.1's outline, scan chains out and back from the west
 edge, clock gates at the centre of their registers, LVT clock buffers with delay buffers ahead of early
 gates, memory clock buffers raised toward the register mean, registers moved off nets above the tree's
-leaves, and a Vt budget of at most 20% SLVT and at least 40% RVT at every stage. Its source is ECO 1's
+leaves, a Vt budget of at most 20% SLVT and at least 40% RVT at every stage, and, in the routed ECO stage,
+clock cells swapped between Vt flavours to narrow the register latency spread. Its source is ECO 1's
 patched copy with no patch of its own.
 
 ![Speed grade layout](runs/layout_g1250.png)
@@ -94,22 +98,28 @@ started while the grade's own checks still ran. One target of the specification 
 register latency spread at SS, 55.6 ps against 40 ps. It names no sign-off check, and stands as the
 project's own row in `signoff/pending`, written after the run.
 
-| Target | Specification | Measured (run 14, `59f8dd6`) | State |
-|---|---|---|---|
-| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +1.4 ps (+153.8 ps at TT, +197.6 ps at FF) | met |
-| Hold, every corner, both modes | slack >= 0 | +8.2 ps at FF, +17.4 ps at TT, +24.8 ps at SS | met |
-| Shift at 100 MHz, setup | slack >= 0 | +410.2 ps at SS | met |
-| Outline, ports, pins, pin order | release 1.1's | frozen table and width and height goals passed | met |
-| Placement target before the tree | -40 ps or better | -10.6 ps (123 endpoints) | met |
-| Register latency spread at SS (specification's measure) | 40 ps | 32.3 ps after the tree, 39.5 ps at global routing, 55.6 ps on the final database (hand-off views); the sign-off command's register clock skew 52.2 ps | **open** |
-| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 32.5 ps (sign-off; -39.9 ps worst in the flow's own report, scan ports included), 21.8 ps | met |
-| Every `clk` chain ends in the west | first and last flop west of the core centre | all seven (own check) | met |
-| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 20.0% SLVT, at least 63.4% RVT | met, at the bound |
-| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 20.0%, 63.4% (own count on the final netlist) | met |
-| Static IR drop | 3% per rail | 1.73% | met |
-| Power at SS (memories by estimate and Liberty) | recorded | 49.9 mW, of which 36.0 mW in the memories (E) | recorded |
-| Detailed route, peak memory | one route at a time | grade 74.5 minutes and 20.0 GB, beside the release's stages; machine peak 38.6 GB (sampled) | recorded |
-| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | SIGNOFF PASS on each, digests matched | met |
+The ECO stage of `a134204` adds one step in the grade's settings: on the extracted parasitics of the
+routed database it swaps clock buffers and gates one Vt flavour faster above the latest registers and
+one slower above the earliest, round by round, since detailed routing had made the gated subtrees
+late against the free tree (`runs/15_clock_spread_eco.rst`). Run 15 took run 14's build through that
+stage and everything after it; its figures are in the third column.
+
+| Target | Specification | Run 14, `59f8dd6` (release 1.2) | Run 15, `a134204` (development) | State |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +1.4 ps (+153.8 ps at TT, +197.6 ps at FF) | +6.5 ps (+154.8 ps at TT, +198.7 ps at FF) | met |
+| Hold, every corner, both modes | slack >= 0 | +8.2 ps at FF, +17.4 ps at TT, +24.8 ps at SS | +12.0 ps at FF, +14.4 ps at TT, +22.7 ps at SS | met |
+| Shift at 100 MHz, setup | slack >= 0 | +410.2 ps at SS | +410.2 ps at SS | met |
+| Outline, ports, pins, pin order | release 1.1's | frozen table and width and height goals passed | passed | met |
+| Placement target before the tree | -40 ps or better | -10.6 ps (123 endpoints) | same placement | met |
+| Register latency spread at SS (specification's measure) | 40 ps | 55.6 ps on the final database (hand-off views); 32.3 ps after the tree, 39.5 ps at global routing; sign-off's clock skew 52.2 ps | 37.6 ps (hand-off views), 33.5 ps after the ECO stage; sign-off's clock skew 36.0 ps | met in run 15 |
+| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 32.5 ps, 21.8 ps | 13.3 ps, 21.8 ps | met |
+| Every `clk` chain ends in the west | first and last flop west of the core centre | all seven (own check) | all seven | met |
+| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 20.0% SLVT, at least 63.4% RVT | same | met, at the bound |
+| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 20.0%, 63.4% (own count on the final netlist) | 20.0%, 63.4% | met |
+| Static IR drop | 3% per rail | 1.73% | 1.73% | met |
+| Power at SS (memories by estimate and Liberty) | recorded | 49.9 mW, of which 36.0 mW in the memories (E) | 50.0 mW, 36.0 mW in the memories (E) | recorded |
+| Detailed route, peak memory | one route at a time | grade 74.5 minutes and 20.0 GB, beside the release's stages; machine peak 38.6 GB (sampled) | not run again | recorded |
+| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | SIGNOFF PASS on each, digests matched | not a release run | met in run 14 |
 
 The development runs before it (run 13, `runs/13_speed_grade.rst`) were made stage by stage and are
 not releases; their figures stay in the run table.
@@ -172,7 +182,7 @@ make ci
 ```
 
 This runs `scripts/ci.sh`: the reference model's self checks and the vectors' regeneration, the
-four-state Icarus run and its fault case, the Vt count's fault case,
+four-state Icarus run and its fault case, the Vt count's and the clock spread check's fault cases,
 `signoff run --only lock,design,bench,coverage,mutants` (coverage held to 90% since RTL freeze), the
 flow through global placement with the floorplan check and its fault case (`make ci-flow`), and
 `signoff run --early` on the placed database. For ECO 1 it also applies the patch to a copy of the
@@ -229,7 +239,7 @@ by a lock (`build/route.lock`), since one takes 20 GB of the machine's 48 GB.
 | `make groute` | global routing M2 to M7, the same repair on its parasitics, antenna repair | `5_1_groute.odb` |
 | `make route` | detailed routing | `5_2_route.odb` |
 | `make vt` | Vt recovery toward RVT on extracted parasitics, a swap at a time, kept where the slack stays above 15 ps | `5_3_vt.odb` |
-| `make eco` | footprint-neutral ECO: faster flavours for clock buffers over the slew target, for drivers of nets with a pin over 300 ps and for cells on failing setup paths | `5_4_eco.odb` |
+| `make eco` | footprint-neutral ECO: faster flavours for clock buffers over the slew target, in the speed grade clock cells swapped faster or slower to narrow the register latency spread, then faster flavours for drivers of nets with a pin over 300 ps and for cells on failing setup paths | `5_4_eco.odb` |
 | `make final`, `make gds` | filler, final database, DEF and netlist, GDS streamed by KLayout | `6_final.odb`, `6_final.gds` |
 | `make views` | LEF abstract, Liberty models at SS and FF, SPEF, netlist, SDC of each mode and Vt counts, from the final database (see the integration notes) | `views/` |
 | `make eco1-src`, `make eco1-synth` | ECO 1's patch applied to a copy of `rtl/` and `tb/`, and that RTL synthesized as the release's was | `src/`, `1_synth.v` |
@@ -258,7 +268,8 @@ These cover what the sign-off command does not judge. Each has a bad input that 
 | Released final netlists against their digests | `scripts/release_netlists.sh` | `--fault`: one cell of release 1.0's netlist changed |
 | Speed grade: each main-clock chain's first and last flop in the west half | `make g1250-check-floorplan` | `make g1250-check-floorplan-scan-fault`: release 1.1's chains, which end in the east |
 | Speed grade: Vt budget of the flow (20% SLVT, 40% RVT) at every stage report | `report_cells` in `flow/common.tcl` | `make g1250-check-vt-budget-fault`: a placed database a third SLVT |
-| Register clock latency by clock gate, its spread and the memories' clock pins (report) | `scripts/clock_groups.tcl`, in the tree and route stages and the views | |
+| Register clock latency by clock gate, its spread and the memories' clock pins (report) | `scripts/clock_groups.tcl`, in the tree, route and (grade) ECO stages and the views | |
+| Speed grade: register latency spread at SS within 40 ps, in the hand-off views and after the ECO stage | `scripts/clock_spread.py` | `tests/cases/clock_groups_wide.txt`: run 14's report, 55.6 ps |
 
 The SDCs set no slew limit of their own, so no own clock-slew script is needed. The sign-off command
 holds every register clock pin to its own limit of 60 ps at TT.
