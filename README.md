@@ -196,7 +196,9 @@ placed database. Both flows run beside all of these from the start. It ends with
 clones of `bf82ecf` and `e463c15` with an empty HOME it took 20 and 24 minutes (11 passed, 0 failed),
 before the speed grade's steps. On clean clones of `53bf770` and `762aee2`, with the speed grade's
 steps, it took 23.7 and 24.6 minutes (17 passed, 0 failed), each beside a tree stage of the grade
-running on the same machine, so its time alone was not measured.
+running on the same machine, so its time alone was not measured. On a clean clone of `978852f`, with
+the clock spread check's fault case added, it took 22.6 minutes (18 passed, 0 failed), beside run 16's
+placement and tree stages.
 
 ## Layout of the repository
 
