@@ -130,10 +130,12 @@ S4    low       Scaling the memory estimates to 1.25 GHz    Estimates kept at 4 
                 would count the clock's rise twice, since   memories' share given to integration is     ir); integration notes
                 Liberty power scales already.               the estimate alone (spec 11.1).
 S5    low       Two detailed routes at once take about 39   The levels' detailed routes take turns by   clean ``make signoff`` of
-                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    all three levels, run 14:
-                                                            run side by side.                           routes in turn, the
-                                                                                                        grade's 20.0 GB; machine
-                                                                                                        peak 38.6 GB
+                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    all three levels, runs 14
+                                                            run side by side.                           and 16: routes in turn,
+                                                                                                        the grade's 20.0 and 19.9
+                                                                                                        GB; machine peak 38.6 and
+                                                                                                        42.7 GB (ECO 1's stage
+                                                                                                        beside the grade's route)
 S6    high      The ECO stage's swaps have no Vt bound and  Budget step after the ECO's swaps, and      Vt counts of every stage;
                 could end near 28.5% SLVT; its clock swaps  every stage stops on a missed bound; clock  Vt count of the final
                 contradict RVT clock buffers.               buffers are LVT by plan (spec 11.6).        netlist
@@ -146,8 +148,9 @@ S8    medium    The 40 ps target had no defined measure or  Target defined as th
                 global routing.                             gates; reports after the tree, at global    stage and views; own
                                                             routing, after the ECO stage and on the     spread check: run 14 55.6
                                                             final views; clock cell Vt swaps in the     ps in its views (open),
-                                                            routed ECO stage (spec 11.3).               run 15 37.6 ps (33.5 ps
-                                                                                                        after the ECO stage)
+                                                            routed ECO stage (spec 11.3).               runs 15 and 16 37.6 ps
+                                                                                                        (33.5 ps after the ECO
+                                                                                                        stage)
 S9    medium    Synthesis merges a duplicated register      A duplicate must carry a keep attribute     not exercised: no RTL
                 with its original, so a duplicate would do  that reaches the cell, and is counted in    patch was made for the
                 nothing.                                    the netlist (spec 11.5).                    grade

@@ -354,33 +354,34 @@ The following figures and views rest on estimates or were not checked.
 The speed grade runs ``clk`` at 800 ps and drops into release 1.1's place: its outline, pins, pin
 shapes and pin order are release 1.1's, its cell is ``girasol_det`` with the same ports, and its
 hand-off views are built by ``make g1250-views`` into ``build/girasol_det_1250/views/`` under the same
-names. The figures below are from run 15 at ``a134204``, the grade's ECO stage with the clock latency
-swaps and every stage after it on a copy of run 14's build (release 1.2 at ``59f8dd6``), with the views
-written by ``make g1250-views`` and checked by ``make g1250-check-views``. Run 14's figures, before
-those swaps, are in its record. Port figures count from the clock edge at the block's pin, in ps, as in
-section 6.
+names. The figures below are from run 16, the release run of the grade at ``28e1512`` (release 1.3),
+with the views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both
+fault cases, within that run's ``make signoff``. The views' reports and flat port timing are byte for
+byte those of run 15, the development run of the same ECO stage. Run 14's figures (release 1.2),
+before the ECO stage's clock cell swaps, are in its record. Port figures count from the clock edge at
+the block's pin, in ps, as in section 6.
 
 =================================================  ====================  =================  ======
 Figure                                             SS                    FF                 Run
 =================================================  ====================  =================  ======
-``clk`` mean register arrival                      324.1 ps              200.8 ps           run 15
-``clk`` register latency spread                    37.6 ps               36.6 ps            run 15
-``clk`` port registers against the mean, derated   -33.8 ps worst        -22.2 ps worst     run 15
-Memory clock pins against the register mean        -21.4 to -1.5 ps      -14.0 to +4.0 ps   run 15
-Samples, setup / hold                              -173 to -85 / 144     -122 to -90 / 119  run 15
+``clk`` mean register arrival                      324.1 ps              200.8 ps           run 16
+``clk`` register latency spread                    37.6 ps               36.6 ps            run 16
+``clk`` port registers against the mean, derated   -33.8 ps worst        -22.2 ps worst     run 16
+Memory clock pins against the register mean        -21.4 to -1.5 ps      -14.0 to +4.0 ps   run 16
+Samples, setup / hold                              -173 to -85 / 144     -122 to -90 / 119  run 16
                                                    to 225 ps             to 148 ps
-Strobes, setup / hold                              -183 to -141 / 186    -127 to -107 /     run 15
+Strobes, setup / hold                              -183 to -141 / 186    -127 to -107 /     run 16
                                                    to 246 ps             130 to 154 ps
-LLRs, clock-to-output, earliest to latest          424 to 474 ps         245 to 268 ps      run 15
-APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 15
+LLRs, clock-to-output, earliest to latest          424 to 474 ps         245 to 268 ps      run 16
+APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 16
                                                    29 ps                 28 ps
-APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 15
-Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 15
-Power, total, sign-off workload (E)                50.0 mW                                  run 15
-Memories, specification's estimate (E)             15.0 mW                                  run 15
-Memories in the sign-off total (E)                 36.0 mW                                  run 15
-Cells                                              59,593                                   run 15
-Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 15
+APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 16
+Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 16
+Power, total, sign-off workload (E)                50.0 mW                                  run 16
+Memories, specification's estimate (E)             15.0 mW                                  run 16
+Memories in the sign-off total (E)                 36.0 mW                                  run 16
+Cells                                              59,593                                   run 16
+Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 16
 =================================================  ====================  =================  ======
 
 The memories' share of the grade is the specification's estimate alone, 4 mW for each line buffer and

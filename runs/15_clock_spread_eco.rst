@@ -119,19 +119,19 @@ layer's bias gate (345.7 to 346.5 ps); the shadow gate's registers span 317.0 to
 Run by a script beside the clone, one after another on the new final database, from 11:16 to 12:01
 UTC (2,685 s):
 
-=========================  ======  ===========================================================
-Step                       Time    Result
-=========================  ======  ===========================================================
-ECO stage to GDS (make)    321 s   stages ``eco``, ``final`` and ``gds`` ran again, nothing before
-Sign-off                   1,278 s SIGNOFF PASS, 30 passed
-Views                      433 s   built
-Views check                307 s   PASS at SS and FF (model against flat timing within 1.0 ps)
-Clock spread check         0 s     PASS: 37.6 ps (views, SS), 33.5 ps (ECO stage)
-Scan shift, 8 chains       133 s   PASS, 4,287 scan flops, every chain whole
-Four-state, final netlist  170 s   PASS
-Vt count                   3 s     PASS: 63.4% RVT, 16.6% LVT, 20.0% SLVT
-Floorplan and scan check   27 s    PASS, every ``clk`` chain starts and ends in the west
-=========================  ======  ===========================================================
+=========================  =======  ===============================================================
+Step                       Time     Result
+=========================  =======  ===============================================================
+ECO stage to GDS (make)    321 s    stages ``eco``, ``final`` and ``gds`` ran again, nothing before
+Sign-off                   1,278 s  SIGNOFF PASS, 30 passed
+Views                      433 s    built
+Views check                307 s    PASS at SS and FF (model against flat timing within 1.0 ps)
+Clock spread check         0 s      PASS: 37.6 ps (views, SS), 33.5 ps (ECO stage)
+Scan shift, 8 chains       133 s    PASS, 4,287 scan flops, every chain whole
+Four-state, final netlist  170 s    PASS
+Vt count                   3 s      PASS: 63.4% RVT, 16.6% LVT, 20.0% SLVT
+Floorplan and scan check   27 s     PASS, every ``clk`` chain starts and ends in the west
+=========================  =======  ===============================================================
 
 The fault cases of these checks were not run again here; the spread check's fault case was run on its
 bad input when it was written (exit 0 with ``--expect-fail``, exit 1 without). Run 15 is not a

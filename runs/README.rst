@@ -23,7 +23,9 @@ empty build folder, with both levels signed off, and its row gives the ECO's dat
 working build folder, and their slacks are the flow's own. Run 14 is one ``make signoff`` of all three
 levels from a clean checkout with an empty build folder, release 1.2, and its row gives the speed
 grade's database with the sign-off command's slacks. Run 15 took a copy of run 14's build through
-the grade's new ECO stage and everything after it, and its slacks are the sign-off command's.
+the grade's new ECO stage and everything after it, and its slacks are the sign-off command's. Run 16
+is again one ``make signoff`` of all three levels from a clean checkout with an empty build folder,
+release 1.3; its grade's final netlist is run 15's.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -51,6 +53,7 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 13j  grade, global route (make)  13c43bc  -2.8    -4.9     +20.0  0         --     7,418       59,534  65.1% / 16.5% / 18.4%  ``13_speed_grade.rst``
 14   3 levels, SIGNOFF PASS      59f8dd6  +1.4    0        +8.2   0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``14_release_1_2.rst``
 15   grade ECO, SIGNOFF PASS     a134204  +6.5    0        +12.0  0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``15_clock_spread_eco.rst``
+16   3 levels, SIGNOFF PASS      28e1512  +6.5    0        +12.0  0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``16_release_1_3.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

@@ -31,11 +31,11 @@ girasol_det_1250,core_area_um2,22861.4
 girasol_det_1250,die_area_um2,24270.5
 girasol_det_1250,excepted_endpoints,594
 girasol_det_1250,exceptions,13
-girasol_det_1250,hold_slack_ns,0.00815
+girasol_det_1250,hold_slack_ns,0.011964
 girasol_det_1250,max_delays_ns,5.8
 girasol_det_1250,period_ns,0.8
-girasol_det_1250,power_mw,49.9488
-girasol_det_1250,setup_slack_ns,0.001369
+girasol_det_1250,power_mw,49.9506
+girasol_det_1250,setup_slack_ns,0.006505
 girasol_det_1250,synth_cells,52336
 girasol_det_1250,timed_endpoints,23418
 girasol_det_1250,wire_length_um,380758

@@ -17,12 +17,11 @@ south and west pins marked, supply straps and routing left out.
 
 ## Status
 
-Release 1.2, the speed grade `girasol_det_1250` at 800 ps, was signed off by run 14 at `59f8dd6`
-together with releases 1.0 and 1.1 rebuilt in the same `make signoff`, with its register latency
-spread open at 55.6 ps against 40 ps. The routed ECO stage of `a134204` closes that spread by clock
-cell Vt swaps: run 15, a development run on a copy of run 14's build, gave 37.6 ps in the hand-off views
-(33.5 ps with the flow's constraints) and SIGNOFF PASS on the grade with setup +6.5 ps at SS and hold
-+12.0 ps at FF. The release run of that flow is described in the speed grade's section below.
+Release 1.3, the speed grade `girasol_det_1250` at 800 ps, is **signed off** by run 16 at `28e1512`
+together with releases 1.0 and 1.1 rebuilt in the same `make signoff`, with every target of its
+specification met. It supersedes release 1.2 (run 14 at `59f8dd6`), whose register latency spread at
+SS was 55.6 ps against 40 ps; the routed ECO stage of `a134204` closes it by clock cell Vt swaps
+(37.6 ps). See the speed grade's section below.
 
 Release 1.1 is **signed off**. It is release 1.0 with ECO 1, which removes the APB slave's `presetn`
 reset from its main reset synchronizer, so that a transfer that ends with `apb_pslverr` has had no
@@ -67,10 +66,15 @@ table says so.
 | Power, functional workload at SS | recorded | 44.8 mW, of which 34.0 mW in the memories (estimate, see the integration notes) | run 12, `cb7f205` | recorded |
 | Scan shift, four-state reset, Vt count, floorplan and pin order, hand-off views (own checks) | pass | pass on both levels' final netlists and databases, each also failing on its bad input | run 12, `cb7f205` | met |
 
+Runs 14 and 16 rebuilt both released netlists to their digests. The sign-off command as installed
+for those runs reads their setup at TT and FF as +168.6 and +252.6 ps, against the +190.7 and
++266.3 ps above from run 12; setup at SS, hold at every corner, clock-pin slew, port-register offset,
+power and IR drop read as in the table. The table keeps run 12's figures.
+
 Memory timing rests on the kit's typical-only views of the two SRAMs, and memory power on Liberty and
 the specification's per-macro estimates, so both are estimates.
 
-## Speed grade girasol_det_1250 (release 1.2)
+## Speed grade girasol_det_1250 (release 1.3)
 
 The speed grade is release 1.1's function at a `clk` period of 800 ps (2.5 Gb/s), in release 1.1's
 outline, ports, pins and pin order, as its own level `girasol_det_1250` (specification, section 11;
@@ -84,42 +88,45 @@ patched copy with no patch of its own.
 
 ![Speed grade layout](runs/layout_g1250.png)
 
-The picture above is the grade's final database of run 14 at `59f8dd6`, drawn by
-`scripts/layout_png.py`. The units sit as in the release, in the same outline.
+The picture above is the grade's final database of run 16 at `28e1512`, drawn by
+`scripts/layout_png.py`; it is the same picture as run 14's, since the ECO stage changes only cell
+flavours. The units sit as in the release, in the same outline.
 
-Release 1.2 is commit `59f8dd6`, made by run 14 (`runs/14_release_1_2.rst`) on 2026-12-26: one
+Release 1.3 is commit `28e1512`, made by run 16 (`runs/16_release_1_3.rst`) on 2026-12-26: one
 `make signoff RECORD=1` from a fresh clone with an empty build folder and the lock beside it rebuilt
 release 1.0 and ECO 1 to their released netlists (digests matched), built the grade, and gave
-**SIGNOFF PASS** on all three levels (`girasol_det` 28 passed, `girasol_det_eco1` 29, `girasol_det_1250`
-29), with every own check passed on each level (`signoff: 41 passed, 0 failed`, 5 hours 17 minutes). `signoff run signoff/girasol_det_1250.toml
---release` on that build then gave **SIGNOFF PASS** with 30 checks passed and no check open (antenna,
-rebuilt, levels and faults not applicable; record passed against the rows that the run had written),
-started while the grade's own checks still ran. One target of the specification is not met: the
-register latency spread at SS, 55.6 ps against 40 ps. It names no sign-off check, and stands as the
-project's own row in `signoff/pending`, written after the run.
+**SIGNOFF PASS** on all three levels (`girasol_det` 28 passed, `girasol_det_eco1` 29,
+`girasol_det_1250` 29), with every own check passed on each level (`signoff: 43 passed, 0 failed`,
+3 hours 52 minutes). `signoff run signoff/girasol_det_1250.toml --release` on that build then gave
+**SIGNOFF PASS** with 30 checks passed and no check open (antenna, rebuilt, levels and faults not
+applicable; record passed against the rows that the run had written), started while the grade's own
+checks still ran.
 
-The ECO stage of `a134204` adds one step in the grade's settings: on the extracted parasitics of the
-routed database it swaps clock buffers and gates one Vt flavour faster above the latest registers and
-one slower above the earliest, round by round, since detailed routing had made the gated subtrees
-late against the free tree (`runs/15_clock_spread_eco.rst`). Run 15 took run 14's build through that
-stage and everything after it; its figures are in the third column.
+Release 1.2 (run 14, `runs/14_release_1_2.rst`) was made the same way at `59f8dd6` and met every
+target but one: the register latency spread at SS, 55.6 ps against 40 ps. Detailed routing had made
+the gated subtrees late against the free tree. The ECO stage of `a134204` adds one step in the grade's
+settings: on the extracted parasitics of the routed database it swaps clock buffers and gates one Vt
+flavour faster above the latest registers and one slower above the earliest, round by round
+(`runs/15_clock_spread_eco.rst`). Run 15 took a copy of run 14's build through that stage and
+everything after it; run 16 then built the same final netlist from an empty folder (the same file,
+MD5 compared), so its figures are run 15's.
 
-| Target | Specification | Run 14, `59f8dd6` (release 1.2) | Run 15, `a134204` (development) | State |
+| Target | Specification | Run 16, `28e1512` (release 1.3) | Run 14, `59f8dd6` (release 1.2) | State |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +1.4 ps (+153.8 ps at TT, +197.6 ps at FF) | +6.5 ps (+154.8 ps at TT, +198.7 ps at FF) | met |
-| Hold, every corner, both modes | slack >= 0 | +8.2 ps at FF, +17.4 ps at TT, +24.8 ps at SS | +12.0 ps at FF, +14.4 ps at TT, +22.7 ps at SS | met |
+| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +6.5 ps (+154.8 ps at TT, +198.7 ps at FF) | +1.4 ps (+153.8 ps at TT, +197.6 ps at FF) | met |
+| Hold, every corner, both modes | slack >= 0 | +12.0 ps at FF, +14.4 ps at TT, +22.7 ps at SS | +8.2 ps at FF, +17.4 ps at TT, +24.8 ps at SS | met |
 | Shift at 100 MHz, setup | slack >= 0 | +410.2 ps at SS | +410.2 ps at SS | met |
 | Outline, ports, pins, pin order | release 1.1's | frozen table and width and height goals passed | passed | met |
-| Placement target before the tree | -40 ps or better | -10.6 ps (123 endpoints) | same placement | met |
-| Register latency spread at SS (specification's measure) | 40 ps | 55.6 ps on the final database (hand-off views); 32.3 ps after the tree, 39.5 ps at global routing; sign-off's clock skew 52.2 ps | 37.6 ps (hand-off views), 33.5 ps after the ECO stage; sign-off's clock skew 36.0 ps | met in run 15 |
-| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 32.5 ps, 21.8 ps | 13.3 ps, 21.8 ps | met |
+| Placement target before the tree | -40 ps or better | -10.6 ps (123 endpoints) | the same placement | met |
+| Register latency spread at SS (specification's measure) | 40 ps | 37.6 ps on the final database (hand-off views; 36.6 ps at FF), 33.5 ps after the ECO stage; 32.3 ps after the tree, 39.5 ps at global routing; sign-off's clock skew 36.0 ps | 55.6 ps (hand-off views); sign-off's clock skew 52.2 ps | met (own check) |
+| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 13.3 ps, 21.8 ps | 32.5 ps, 21.8 ps | met |
 | Every `clk` chain ends in the west | first and last flop west of the core centre | all seven (own check) | all seven | met |
-| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 20.0% SLVT, at least 63.4% RVT | same | met, at the bound |
+| Vt, flow budget at every stage | SLVT <= 20%, RVT >= 40% | at most 20.0% SLVT, at least 63.4% RVT | the same | met, at the bound |
 | Vt at sign-off | SLVT <= 25%, RVT >= 35% | 20.0%, 63.4% (own count on the final netlist) | 20.0%, 63.4% | met |
 | Static IR drop | 3% per rail | 1.73% | 1.73% | met |
-| Power at SS (memories by estimate and Liberty) | recorded | 49.9 mW, of which 36.0 mW in the memories (E) | 50.0 mW, 36.0 mW in the memories (E) | recorded |
-| Detailed route, peak memory | one route at a time | grade 74.5 minutes and 20.0 GB, beside the release's stages; machine peak 38.6 GB (sampled) | not run again | recorded |
-| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | SIGNOFF PASS on each, digests matched | not a release run | met in run 14 |
+| Power at SS (memories by estimate and Liberty) | recorded | 50.0 mW, of which 36.0 mW in the memories (E) | 49.9 mW, 36.0 mW (E) | recorded |
+| Detailed route, peak memory | one route at a time | grade 69.1 minutes and 19.9 GB; machine peak 42.7 GB of 47 GB (sampled), with ECO 1's stage and release 1.0's sign-off beside the grade's route | 74.5 minutes, 20.0 GB; machine peak 38.6 GB | recorded |
+| Release run, all three levels, released netlists rebuilt | SIGNOFF PASS on each | SIGNOFF PASS on each, digests matched | the same | met |
 
 The development runs before it (run 13, `runs/13_speed_grade.rst`) were made stage by stage and are
 not releases; their figures stay in the run table.
