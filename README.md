@@ -205,7 +205,8 @@ before the speed grade's steps. On clean clones of `53bf770` and `762aee2`, with
 steps, it took 23.7 and 24.6 minutes (17 passed, 0 failed), each beside a tree stage of the grade
 running on the same machine, so its time alone was not measured. On a clean clone of `978852f`, with
 the clock spread check's fault case added, it took 22.6 minutes (18 passed, 0 failed), beside run 16's
-placement and tree stages.
+placement and tree stages, and on a clean clone of `336574e`, with nothing else running on the
+machine, 21.5 minutes (18 passed, 0 failed).
 
 ## Layout of the repository
 
