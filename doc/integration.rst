@@ -103,8 +103,9 @@ offsets and sets ``COMMIT``, and then issues ``zone_load`` for the first zone. T
 applies the offsets and, two or more cycles after the load, swaps in the zone. Until the first swap every
 LLR is zero.
 
-A zone must not be written while it is loaded. An APB zone write that was in flight when ``rst_n`` took
-effect may have written the memory, so software rewrites that word after a main reset.
+A zone must not be written while a load of it is kept or in flight. An APB zone write that was in
+flight when ``rst_n`` took effect may have written the memory, so software rewrites that word after a
+main reset.
 
 4. Hand-off views
 =================

@@ -118,8 +118,9 @@ The rules below decide which zone a ``sector_start`` swaps in. Edges are those o
    completes at edge z+2.
 3. A ``sector_start`` at edge s launches a swap token when, just after edge s, the loaded flag is set
    and no load requested before edge s is kept or in flight. A ``zone_load`` sampled at the same edge
-   s does not stop the launch. Otherwise the ``sector_start`` swaps nothing. The flag stays set after
-   a swap, so a later ``sector_start`` swaps in the same zone again, which changes nothing.
+   s does not stop the launch. A kept load requested before edge s stops the launch even when a
+   ``zone_load`` at s replaces it. Otherwise the ``sector_start`` swaps nothing. The flag stays set
+   after a swap, so a later ``sector_start`` swaps in the same zone again, which changes nothing.
 4. A token launched at edge s makes its last copy from the shadow at edge s+10. A kept load issues at
    edge s+11 at the earliest and completes at edge s+12.
 
@@ -164,9 +165,9 @@ Address          Contents                                 Access  Error
 0x0000 - 0x1FFF  zone memory: zone x 0x80 + macro x 0x20   RW      macro 3 (offsets 0x60 - 0x7F)
                  + word x 4
 0x2000           ``ID``                                   RO      write
-0x2004           ``OFFSET0``                              RW      write of a value above 1,024
-0x2008           ``OFFSET1``                              RW      write of a value above 1,024
-0x200C           ``OFFSET2``                              RW      write of a value above 1,024
+0x2004           ``OFFSET0``                              RW      write whose 32-bit data is above 1,024
+0x2008           ``OFFSET1``                              RW      write whose 32-bit data is above 1,024
+0x200C           ``OFFSET2``                              RW      write whose 32-bit data is above 1,024
 0x2010           ``COMMIT``                               RW      none
 0x2014           ``STATUS``                               RO      write
 0x2018           ``DELAY0``                               RO      write
@@ -186,7 +187,8 @@ Register     Bits      Reset    Function
 ===========  ========  =======  ===========================================================
 ID           31:0      see      0x47440100 + FUSION_WIDTH
 OFFSETn      10:0      0        reader n's down-track offset in samples, 0 to 1,024 (staged)
-COMMIT       0         0        write 1: arm the staged offsets; reads 1 while a set is armed
+COMMIT       0         0        a write with bit 0 set arms the staged offsets, one with bit 0
+                                clear has no effect; reads 1 while a set is armed
 STATUS       0         0        ARMED, a set of offsets waits for a ``sector_start``
 STATUS       1         0        LOADED, the shadow holds a complete zone
 STATUS       2         0        LOAD_BUSY, a load is kept or in flight
@@ -223,7 +225,7 @@ Requests that meet                          Outcome
 APB zone write and a load of the same zone  The load holds the word before or after the write, by the
                                             order in which the two reach the port. The order is free,
                                             because the two come from different clocks. Software must
-                                            not write a zone while it is loaded.
+                                            not write a zone while a load of it is kept or in flight.
 APB zone access and a load in one cycle     The APB access goes first; the load waits.
 ``zone_load`` and a launching               The token launches with the zone loaded before; the load
 ``sector_start`` in one cycle               issues after the token's last copy.
@@ -268,8 +270,10 @@ alone is given in the table below.
 Reset         Cleared                                              Kept, and what the ports do meanwhile
 ============  ===================================================  =========================================
 ``rst_n``     pipeline, tap history, sample counts, offsets and    zone memory. Samples and strobes are
-              delays, loaded flag, kept load, active               ignored, ``llr_valid`` is low, and every
-              parameters, registers                                APB transfer ends with ``apb_pslverr``
+              delays, loaded flag, kept load, active               ignored, ``llr_valid`` is low after the
+              parameters, registers                                third ``clk`` edge at which ``rst_n`` is
+                                                                   low, and every APB transfer ends with
+                                                                   ``apb_pslverr``
 ``presetn``   APB slave state                                      every ``clk`` state. ``apb_pready`` is
                                                                    low. A transfer cut off by it may or may
                                                                    not take effect.
