@@ -209,6 +209,10 @@ the armed set as a whole and clears ``ARMED``. Because a commit reaches the ``cl
 software cannot place against ``sector_start``, software reads ``STATUS.ARMED`` to learn that the set
 was applied.
 
+Every field of a ``STATUS`` word, and the ``COMMIT`` read, describes the state after one and the same
+``clk`` edge. A set applied and a swap launched by a ``sector_start`` sampled at that edge show as
+applied and launched, in the same word that shows the swap busy or a load issued at that edge.
+
 4.3 Zone memory access
 ----------------------
 
@@ -379,3 +383,10 @@ Scan is full. In ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``
 every clock gate is open. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``pclk`` ones, so no
 chain mixes clocks. A chain enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and may invert.
 In the RTL ``scan_out`` is tied low; the chains are stitched in the layout.
+
+The tester changes ``scan_in``, ``rst_n`` and ``presetn`` between the clock edge at the registers and
+5 ns after it, and ``scan_en`` within 400 ps after it, each against its own clock. Every reset is
+synchronous, and a scan flip-flop takes its scan input while ``scan_en`` is high, so a reset asserted
+while the chains shift clears nothing. In capture, with ``scan_en`` low, the reset pins act through the
+bypass at the next edge of their clock, like any other input, and their paths are timed at the shift
+period.

@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=offsets",
-      "+test=zone_sweep",
+      "+test=zone_sweep +then=status_edge",
       "+test=apb",
       "+test=reset_main",
       "+test=reset_apb",
