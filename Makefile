@@ -254,14 +254,13 @@ check-vt-budget-fault: $(RESULTS)/4_1_global.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean checkout to GDS of the release and the speed grade, then the
-# ECO, the sign-off command on all three levels and the own checks. RECORD=1
-# renews runs/signoff.csv.
+# From a clean checkout to GDS of release 1.0 and the speed grade, then ECO 1
+# and ECO 2, the sign-off command on ECO 2 and the grade and their own checks.
+# RECORD=1 renews runs/signoff.csv.
 .PHONY: signoff vt-count
 signoff:
 	RECORD=$(RECORD) scripts/signoff.sh; status=$$?; \
-	    $(MAKE) --no-print-directory layout LAYOUT_PNG=$(RESULTS)/layout_final.png; \
-	    $(MAKE) --no-print-directory layout LAYOUT_ODB=$(ECO1)/6_final.odb LAYOUT_PNG=$(ECO1)/layout_final.png; \
+	    $(MAKE) --no-print-directory layout LAYOUT_ODB=$(ECO2)/6_final.odb LAYOUT_PNG=$(ECO2)/layout_final.png; \
 	    $(MAKE) --no-print-directory g1250-layout; exit $$status
 
 vt-count: $(RESULTS)/6_final.odb
@@ -415,7 +414,7 @@ ECO1_TIMED  = /usr/bin/time -a -o $(ECO1)/logs/run_times.txt -f "$@ %e s %M kB"
 
 INPUTS_eco1_src   = $(ECO1_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv
 INPUTS_eco1_synth = $(ECO1)/src/patched flow/settings.tcl flow/synth.tcl flow/common.tcl
-INPUTS_eco1_stage = $(RESULTS)/6_final.odb eco/eco1.tcl eco/eco1_loop.py eco/eco1_route.py eco/eco1_check.tcl \
+INPUTS_eco1_stage = $(RESULTS)/6_final.odb eco/eco1.tcl eco/route_loop.py eco/route_nets.py eco/check_region.tcl \
                     flow/settings.tcl flow/common.tcl
 
 # The ECO's own rules stand only in the release's make. The sub-make that
@@ -454,7 +453,7 @@ $(ECO1)/5_4_eco.odb: $(ECO1)/stamps/eco1_stage.sum
 	@mkdir -p $(ECO1)/reports
 	RESULTS=$(ECO1) RELEASE=$(RESULTS) $(ECO1_TIMED) $(OPENROAD) -no_init -exit eco/eco1.tcl \
 	    > $(ECO1)/logs/eco1_edit.log 2>&1 || { tail -30 $(ECO1)/logs/eco1_edit.log; exit 1; }
-	RESULTS=$(ECO1) $(ECO1_TIMED) $(PYTHON) eco/eco1_loop.py > $(ECO1)/logs/eco1_route.log 2>&1 \
+	RESULTS=$(ECO1) $(ECO1_TIMED) $(PYTHON) eco/route_loop.py > $(ECO1)/logs/eco1_route.log 2>&1 \
 	    || { tail -30 $(ECO1)/logs/eco1_route.log; exit 1; }
 	@grep -h "^ECO1" $(ECO1)/logs/eco1_edit.log $(ECO1)/logs/eco1_route.log
 
@@ -468,14 +467,14 @@ eco1: $(ECO1)/5_4_eco.odb $(ECO1)/1_synth.v
 eco1-report: $(ECO1)/reports/eco1_timing.txt $(ECO1)/reports/release_timing.txt
 	@grep -H "^REPORT" $^
 
-$(ECO1)/reports/eco1_timing.txt: $(ECO1)/6_final.odb eco/eco1_report.tcl
-	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/eco1_final.spef $(OPENROAD) -no_init -exit eco/eco1_report.tcl \
+$(ECO1)/reports/eco1_timing.txt: $(ECO1)/6_final.odb eco/eco_report.tcl
+	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/eco1_final.spef $(OPENROAD) -no_init -exit eco/eco_report.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
-$(ECO1)/reports/release_timing.txt: $(RESULTS)/6_final.odb eco/eco1_report.tcl
+$(ECO1)/reports/release_timing.txt: $(RESULTS)/6_final.odb eco/eco_report.tcl
 	@mkdir -p $(ECO1)/reports
-	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/release_final.spef $(OPENROAD) -no_init -exit eco/eco1_report.tcl \
+	REPORT_DB=$< REPORT_SPEF=$(ECO1)/reports/release_final.spef $(OPENROAD) -no_init -exit eco/eco_report.tcl \
 	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
@@ -486,6 +485,94 @@ eco1-views: eco1
 
 eco1-check-views: eco1-views
 	$(ECO1_MAKE) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.gds check-views check-views-fault
+
+# ----------------------------------------------------------------------------
+# ECO 2
+# ----------------------------------------------------------------------------
+
+# Release 1.1's function with STATUS and COMMIT read at one edge, at 889 ps.
+# Its RTL and testbench are ECO 1's patched copy with ECO 2's patch on top,
+# and its stage edits release 1.1's final database (ECO 1's).
+ECO2       := build/girasol_det_eco2
+ECO2_PATCH := eco/girasol_det_eco2.patch
+ECO2_RTL    = $(addprefix $(ECO2)/src/,$(RTL_FILES))
+ECO2_MAKE   = $(MAKE) --no-print-directory RESULTS=$(ECO2)
+ECO2_TIMED  = /usr/bin/time -a -o $(ECO2)/logs/run_times.txt -f "$@ %e s %M kB"
+
+INPUTS_eco2_src   = $(ECO1_PATCH) $(ECO2_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv
+INPUTS_eco2_synth = $(ECO2)/src/patched flow/settings.tcl flow/synth.tcl flow/common.tcl
+INPUTS_eco2_stage = $(ECO1)/6_final.odb eco/eco2.tcl eco/route_loop.py eco/route_nets.py eco/check_region.tcl \
+                    flow/settings.tcl flow/common.tcl
+
+# The registers that the changed fields feed, for the timing report
+ECO2_REPORTED = $(foreach bit,0 4 16 17 18 19 20 21,u_apb_bridge.result_rdata[$(bit)])
+
+ifeq ($(RESULTS),$(RELEASE))
+
+$(ECO2)/stamps/eco2_synth.sum: $(ECO2)/src/patched
+$(ECO2)/stamps/eco2_stage.sum: $(ECO1)/6_final.odb
+
+$(ECO2)/stamps/%.sum: FORCE
+	@mkdir -p $(ECO2)/stamps $(ECO2)/logs
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+.PHONY: eco2-src eco2-synth eco2-stage eco2 eco2-report
+eco2-src:   $(ECO2)/src/patched
+eco2-synth: $(ECO2)/1_synth.v
+eco2-stage: $(ECO2)/5_4_eco.odb
+
+$(ECO2)/src/patched: $(ECO2)/stamps/eco2_src.sum
+	rm -rf $(ECO2)/src
+	mkdir -p $(ECO2)/src
+	cp -r rtl tb $(ECO2)/src/
+	patch -s -p1 -d $(ECO2)/src < $(ECO1_PATCH)
+	patch -s -p1 -d $(ECO2)/src < $(ECO2_PATCH)
+	touch $@
+
+# The patched RTL synthesized as the release was: the sign-off's reference
+# netlist for the ECO's equivalence proof
+$(ECO2)/1_synth.v: $(ECO2)/stamps/eco2_synth.sum
+	RTL_FILES="$(ECO2_RTL)" RESULTS=$(ECO2) $(ECO2_TIMED) $(YOSYS) -q -l $(ECO2)/logs/1_synth.log -c flow/synth.tcl \
+	    > /dev/null || { tail -20 $(ECO2)/logs/1_synth.log; exit 1; }
+
+# The edit on release 1.1's final database, then the routing of the touched
+# nets with every other wire held
+$(ECO2)/5_4_eco.odb: $(ECO2)/stamps/eco2_stage.sum
+	@mkdir -p $(ECO2)/reports
+	RESULTS=$(ECO2) RELEASE=$(ECO1) $(ECO2_TIMED) $(OPENROAD) -no_init -exit eco/eco2.tcl \
+	    > $(ECO2)/logs/eco2_edit.log 2>&1 || { tail -30 $(ECO2)/logs/eco2_edit.log; exit 1; }
+	ECO_NAME=eco2 RESULTS=$(ECO2) $(ECO2_TIMED) $(PYTHON) eco/route_loop.py > $(ECO2)/logs/eco2_route.log 2>&1 \
+	    || { tail -30 $(ECO2)/logs/eco2_route.log; exit 1; }
+	@grep -h "^ECO2" $(ECO2)/logs/eco2_edit.log $(ECO2)/logs/eco2_route.log | grep -v "read pin\|reroute"
+
+# Filler, final database and GDS by the release's own steps, then the timing
+# around the changed fields before and after
+eco2: $(ECO2)/5_4_eco.odb $(ECO2)/1_synth.v
+	$(ECO2_MAKE) -o $(ECO2)/5_4_eco.odb gds
+	$(MAKE) --no-print-directory eco2-report
+
+eco2-report: $(ECO2)/reports/eco2_timing.txt $(ECO2)/reports/release_timing.txt
+	@grep -H "^REPORT" $^
+
+$(ECO2)/reports/eco2_timing.txt: $(ECO2)/6_final.odb eco/eco_report.tcl
+	REPORT_DB=$< REPORT_SPEF=$(ECO2)/reports/eco2_final.spef REPORT_REGISTERS="$(ECO2_REPORTED)" \
+	    $(OPENROAD) -no_init -exit eco/eco_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(ECO2)/reports/release_timing.txt: $(ECO1)/6_final.odb eco/eco_report.tcl
+	@mkdir -p $(ECO2)/reports
+	REPORT_DB=$< REPORT_SPEF=$(ECO2)/reports/release_final.spef REPORT_REGISTERS="$(ECO2_REPORTED)" \
+	    $(OPENROAD) -no_init -exit eco/eco_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+endif
+
+eco2-views: eco2
+	$(ECO2_MAKE) -o $(ECO2)/6_final.odb -o $(ECO2)/6_final.gds views
+
+eco2-check-views: eco2-views
+	$(ECO2_MAKE) -o $(ECO2)/6_final.odb -o $(ECO2)/6_final.gds check-views check-views-fault
 
 # ----------------------------------------------------------------------------
 # Speed grade girasol_det_1250
@@ -502,7 +589,7 @@ G1250_STAGES  := synth floorplan pdn place cts groute route vt eco final gds vie
                  ci-flow check-floorplan check-floorplan-fault check-floorplan-scan-fault check-vt-budget-fault \
                  vt-count layout
 
-INPUTS_g1250_src = $(ECO1_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv $(G1250_PATCHES)
+INPUTS_g1250_src = $(ECO1_PATCH) $(ECO2_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv $(G1250_PATCHES)
 
 ifeq ($(RESULTS),$(RELEASE))
 
@@ -519,6 +606,7 @@ $(G1250)/src/patched: $(G1250)/stamps/g1250_src.sum
 	mkdir -p $(G1250)/src
 	cp -r rtl tb $(G1250)/src/
 	patch -s -p1 -d $(G1250)/src < $(ECO1_PATCH)
+	patch -s -p1 -d $(G1250)/src < $(ECO2_PATCH)
 	for file in $(G1250_PATCHES); do patch -s -p1 -d $(G1250)/src < $$file || exit 1; done
 	touch $@
 

@@ -81,14 +81,14 @@ step clock_spread_fault python3 scripts/clock_spread.py --expect-fail tests/case
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function finish $function_pid "$out/signoff_function_run.log"
 
-# The same for ECO 1's patched copy of the RTL and testbench, then its
+# The same for ECO 2's patched copy of the RTL and testbench, then its
 # constraints on the patched RTL's synthesized netlist, while the flow runs on
-step eco1_src make --no-print-directory eco1-src
-step signoff_function_eco1 signoff run signoff/girasol_det_eco1.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff_function_eco1 -j 6
-step eco1_synth make --no-print-directory eco1-synth
-step signoff_early_eco1 signoff run signoff/girasol_det_eco1.toml --early build/girasol_det_eco1/1_synth.v \
-  --out build/ci/signoff_early_eco1 -j 6
+step eco2_src make --no-print-directory eco2-src
+step signoff_function_eco2 signoff run signoff/girasol_det_eco2.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff_function_eco2 -j 6
+step eco2_synth make --no-print-directory eco2-synth
+step signoff_early_eco2 signoff run signoff/girasol_det_eco2.toml --early build/girasol_det_eco2/1_synth.v \
+  --out build/ci/signoff_early_eco2 -j 6
 
 # The speed grade's sign-off of its sources
 step signoff_function_g1250 signoff run signoff/girasol_det_1250.toml --only lock,design,bench,coverage,mutants \

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff.sh
-# Sign-off and own checks of the release, its ECO and the speed grade
+# Sign-off and own checks of ECO 2 and the speed grade
 # ============================================================================
 
 set -uo pipefail
@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 
 results=${RESULTS:-build/girasol_det}
 eco=${ECO1:-build/girasol_det_eco1}
+eco2=build/girasol_det_eco2
 grade=build/girasol_det_1250
 out=build/signoff_own
 mkdir -p "$out"
@@ -54,17 +55,16 @@ finish() {
   return $status
 }
 
-# The release and the speed grade build side by side from the start. Their
+# Release 1.0 and the speed grade build side by side from the start. Their
 # detailed routes take turns by the Makefile's lock. The grade's build is the
 # first step of its own chain below.
 build_start=$SECONDS
 make --no-print-directory gds > "$out/release_build.log" 2>&1 &
 release_pid=$!
 
-# The speed grade's steps run beside the release's and the ECO's from the end
-# of the grade's build: in run 14 they waited 53 minutes behind the ECO's.
-# The grade's frozen pins are judged against the ECO's final database, so its
-# verdict waits for the ECO's stage.
+# The speed grade's steps run beside the ECOs' from the end of the grade's
+# build. The grade's frozen pins are judged against ECO 1's final database,
+# so its verdict waits for ECO 1's stage.
 wait_for() {
   while [[ ! -e $out/$1.done ]]; do sleep 20; done
   return "$(cat "$out/$1.done")"
@@ -104,63 +104,50 @@ chain_pid=$!
 step release_build finish $release_pid "$out/release_build.log"
 echo "release to GDS: $((SECONDS - build_start)) s"
 
-# The ECO's stage edits release 1.0's final database, so it starts as soon as
-# that exists and runs beside the release's sign-off
+# ECO 1 rebuilds release 1.1's final database from release 1.0's, and ECO 2
+# edits that. The grade's frozen pins are judged against ECO 1's database.
 eco_start=$SECONDS
 ( make --no-print-directory eco1 > "$out/eco1.log" 2>&1; echo $? > "$out/eco1.done" ) &
 eco_pid=$!
 
-# ----------------------------------------------------------------------------
-# Release 1.0
-# ----------------------------------------------------------------------------
-
-step signoff verdict girasol_det
-
-# Hand-off views of the signed-off database, and their own check
-step views            make --no-print-directory views
-step views_check      make --no-print-directory check-views
-step views_fault      make --no-print-directory check-views-fault
-
-# Own checks of what the command does not judge
-step scan_shift       scripts/scan_shift.sh --stitch "$results/reports/scan_chains.txt" "$results/6_final.v"
-step scan_shift_fault scripts/scan_shift.sh --fault "$results/6_final.v"
-step xcheck_netlist   tests/xcheck/run.sh --netlist "$results/6_final.v"
-step xcheck_fault     tests/xcheck/run.sh --netlist "$results/6_final.v" --fault
-step vt_count         python3 scripts/vt_count.py "$results/6_final.v"
-step vt_count_fault   python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix_slvt_heavy.v
-step floorplan        make --no-print-directory check-floorplan FLOORPLAN_DB="$results/6_final.odb"
-step floorplan_fault  make --no-print-directory check-floorplan-fault
-
-# ----------------------------------------------------------------------------
-# ECO 1
-# ----------------------------------------------------------------------------
-
 eco_done() {
   wait "$eco_pid"
   cat "$out/eco1.log"
-  echo "ECO stage to GDS: $((SECONDS - eco_start)) s from its start"
+  echo "ECO 1 stage to GDS: $((SECONDS - eco_start)) s from its start"
   return "$(cat "$out/eco1.done")"
 }
-step eco1             eco_done
-step eco1_signoff     verdict girasol_det_eco1
+step eco1 eco_done
 
-step eco1_views       make --no-print-directory eco1-views
-step eco1_views_check make --no-print-directory eco1-check-views
+# Both releases must rebuild to their released final netlists, so that ECO 2
+# starts from release 1.1 itself
+step release_netlists       scripts/release_netlists.sh
+step release_netlists_fault scripts/release_netlists.sh --fault
+
+# ----------------------------------------------------------------------------
+# ECO 2
+# ----------------------------------------------------------------------------
+
+eco2_start=$SECONDS
+step eco2 make --no-print-directory eco2
+echo "ECO 2 stage to GDS: $((SECONDS - eco2_start)) s from its start"
+step eco2_signoff verdict girasol_det_eco2
+
+# Hand-off views of the signed-off database, and their own check
+step eco2_views       make --no-print-directory eco2-views
+step eco2_views_check make --no-print-directory eco2-check-views
 
 # The chains are the release's, so the release's stitch report is the
 # reference for the ECO's netlist
-step eco1_scan_shift       scripts/scan_shift.sh --out build/scan_shift_eco1 \
-                           --stitch "$results/reports/scan_chains.txt" "$eco/6_final.v"
-step eco1_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_eco1 --fault "$eco/6_final.v"
-step eco1_xcheck_rtl       tests/xcheck/run.sh "$eco/src/rtl"
-step eco1_xcheck_netlist   tests/xcheck/run.sh --netlist "$eco/6_final.v" --out build/xcheck/eco1_gate
-step eco1_xcheck_fault     tests/xcheck/run.sh --netlist "$eco/6_final.v" --fault --out build/xcheck/eco1_gate_fault
-step eco1_vt_count         python3 scripts/vt_count.py "$eco/6_final.v"
-step eco1_floorplan        make --no-print-directory check-floorplan FLOORPLAN_DB="$eco/6_final.odb"
-
-# Both releases must rebuild to their released final netlists
-step release_netlists       scripts/release_netlists.sh
-step release_netlists_fault scripts/release_netlists.sh --fault
+step eco2_scan_shift       scripts/scan_shift.sh --out build/scan_shift_eco2 \
+                           --stitch "$results/reports/scan_chains.txt" "$eco2/6_final.v"
+step eco2_scan_shift_fault scripts/scan_shift.sh --out build/scan_shift_eco2 --fault "$eco2/6_final.v"
+step eco2_xcheck_rtl       tests/xcheck/run.sh "$eco2/src/rtl"
+step eco2_xcheck_netlist   tests/xcheck/run.sh --netlist "$eco2/6_final.v" --out build/xcheck/eco2_gate
+step eco2_xcheck_fault     tests/xcheck/run.sh --netlist "$eco2/6_final.v" --fault --out build/xcheck/eco2_gate_fault
+step eco2_vt_count         python3 scripts/vt_count.py "$eco2/6_final.v"
+step vt_count_fault        python3 scripts/vt_count.py --expect-fail tests/cases/vt_mix_slvt_heavy.v
+step eco2_floorplan        make --no-print-directory check-floorplan FLOORPLAN_DB="$eco2/6_final.odb"
+step floorplan_fault       make --no-print-directory check-floorplan-fault
 
 # ----------------------------------------------------------------------------
 # Speed grade

@@ -1,6 +1,6 @@
 # ============================================================================
-# eco1_route.py
-# ECO 1: one routing round of the listed nets
+# route_nets.py
+# ECO routing round of the listed nets
 # ============================================================================
 
 import os
@@ -14,6 +14,7 @@ source = os.environ["ROUTE_IN"]
 target = os.environ["ROUTE_OUT"]
 report = os.environ["ROUTE_REPORT"]
 threads = 8
+tag = os.environ.get("ECO_NAME", "eco1").upper()
 platform = "/opt/orfs/flow/platforms/asap7"
 
 tech = Tech()
@@ -39,7 +40,7 @@ with open(os.environ["ROUTE_BLOCKS"]) as handle:
 for name in sorted(names):
     net = block.findNet(name)
     if net is None:
-        sys.exit(f"ECO1 no net {name}")
+        sys.exit(f"{tag} no net {name}")
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
@@ -75,7 +76,7 @@ for net in block.getNets():
     net.clearGuides()
     net.setSpecial()
     held.append((net, wire, special))
-print(f"ECO1 {len(held)} routed nets held, routing {' '.join(sorted(names))}")
+print(f"{tag} {len(held)} routed nets held, routing {' '.join(sorted(names))}")
 
 # Beside the listed nets, only nets with fewer than two pins may be left for
 # the routers, which route nothing on them
@@ -83,13 +84,13 @@ free = [net for net in block.getNets() if not net.isSpecial()]
 extra = [net.getName() for net in free
          if net.getName() not in names and len(net.getITerms()) + len(net.getBTerms()) > 1]
 if extra:
-    sys.exit(f"ECO1 unrouted nets beside the list: {extra[:10]}")
+    sys.exit(f"{tag} unrouted nets beside the list: {extra[:10]}")
 
 # Areas blocked after an earlier round's check
 obstructions = [odb.dbObstruction_create(block, block.getTech().findLayer(layer), *map(int, box))
                 for layer, *box in blocks]
 for layer, *box in blocks:
-    print(f"ECO1 blocked {layer} {' '.join(box)}")
+    print(f"{tag} blocked {layer} {' '.join(box)}")
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -111,7 +112,7 @@ tcl(f"global_route -congestion_report_file {report}.overflow -verbose")
 tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -verbose 1")
 with open(report) as handle:
     markers = len(re.findall(r"^\s*violation type:", handle.read(), re.MULTILINE))
-print(f"ECO1 detailed route markers: {markers}")
+print(f"{tag} detailed route markers: {markers}")
 
 # ----------------------------------------------------------------------------
 # Held wires back
@@ -128,7 +129,7 @@ micron = block.getDbUnitsPerMicron()
 for name in sorted(names):
     wire = block.findNet(name).getWire()
     if wire is None:
-        sys.exit(f"ECO1 net {name} has no wire after routing")
-    print(f"ECO1 routed {name}: {wire.getLength() / micron:.2f} um")
+        sys.exit(f"{tag} net {name} has no wire after routing")
+    print(f"{tag} routed {name}: {wire.getLength() / micron:.2f} um")
 
 design.writeDb(target)

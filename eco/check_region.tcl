@@ -1,6 +1,6 @@
 # ============================================================================
-# eco1_check.tcl
-# Router's own rule check of the touched nets' region
+# check_region.tcl
+# Router's rule check of the touched nets' region
 # ============================================================================
 
 source flow/settings.tcl
@@ -10,6 +10,8 @@ read_lef $tech_lef
 foreach vt $repair_vts { read_lef [cell_lef $vt] }
 foreach lef $macro_lefs { read_lef $lef }
 read_db $::env(CHECK_DB)
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set tag [string toupper $eco]
 set block [ord::get_db_block]
 
 # The region spans the touched nets' cells and pins, with 2 um beside them
@@ -30,8 +32,8 @@ foreach name [split [string trim [read $handle]] "\n"] {
 close $handle
 set region [list [expr {[lindex $region 0] - $margin}] [expr {[lindex $region 1] - $margin}] \
                  [expr {[lindex $region 2] + $margin}] [expr {[lindex $region 3] + $margin}]]
-puts "ECO1 check region $region"
+puts "$tag check region $region"
 
-drt::check_drc -box $region -output_file $::env(CHECK_OUT) -marker_name eco1
-puts "ECO1 check markers in the region: [[$block findMarkerCategory eco1] getMarkerCount]"
+drt::check_drc -box $region -output_file $::env(CHECK_OUT) -marker_name $eco
+puts "$tag check markers in the region: [[$block findMarkerCategory $eco] getMarkerCount]"
 check_antennas -report_file [file rootname $::env(CHECK_OUT)]_antennas.txt

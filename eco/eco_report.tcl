@@ -1,6 +1,6 @@
 # ============================================================================
-# eco1_report.tcl
-# Timing of a routed database around the ECO's logic
+# eco_report.tcl
+# Timing of a routed database around an ECO's logic
 # ============================================================================
 
 source flow/common.tcl
@@ -36,17 +36,25 @@ foreach {corner side} {slow max fast max slow min fast min} {
 }
 
 # ----------------------------------------------------------------------------
-# Main reset synchronizer of the slave
+# Registers that the ECO's logic feeds
 # ----------------------------------------------------------------------------
 
-# Both stages by their RTL names, with whatever type suffix synthesis gave.
-# The first stage's input comes from clk, whose hold check against pclk is
-# cut by the constraints, so it has no hold path.
+# Each by its RTL name, with whatever type suffix synthesis gave and with bus
+# brackets unescaped. ECO 1's are
+# the slave's main reset synchronizer, whose first stage's input comes from
+# clk and has no hold path, since the constraints cut that check.
+set names [expr {[info exists ::env(REPORT_REGISTERS)] ? $::env(REPORT_REGISTERS) :
+                 "u_apb_bridge.u_main_reset_sync.meta u_apb_bridge.main_reset_seen"}]
+set cells [get_cells *]
 set stages {}
-foreach name {u_apb_bridge.u_main_reset_sync.meta u_apb_bridge.main_reset_seen} {
-    set found [get_cells -quiet "$name\$*"]
+foreach name $names {
+    set found {}
+    foreach cell $cells {
+        set plain [string map {\\ {}} [get_full_name $cell]]
+        if {[string first "$name\$" $plain] == 0} { lappend found $cell }
+    }
     if {[llength $found] != 1} { error "register $name: [llength $found] matches" }
-    lappend stages $found
+    lappend stages [lindex $found 0]
 }
 
 foreach {corner side} {slow max fast min} {
