@@ -502,7 +502,8 @@ ECO2_TIMED  = /usr/bin/time -a -o $(ECO2)/logs/run_times.txt -f "$@ %e s %M kB"
 INPUTS_eco2_src   = $(ECO1_PATCH) $(ECO2_PATCH) $(RTL_FILES) tb/girasol_det_tb.sv
 INPUTS_eco2_synth = $(ECO2)/src/patched flow/settings.tcl flow/synth.tcl flow/common.tcl
 INPUTS_eco2_stage = $(ECO1)/6_final.odb eco/eco2.tcl eco/route_loop.py eco/route_nets.py eco/check_region.tcl \
-                    flow/settings.tcl flow/common.tcl
+                    flow/settings.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl \
+                    constraints/func.sdc constraints/period.sdc constraints/common.sdc constraints/flow.sdc
 
 # The registers that the changed fields feed, for the timing report
 ECO2_REPORTED = $(foreach bit,0 4 16 17 18 19 20 21,u_apb_bridge.result_rdata[$(bit)])
@@ -536,8 +537,10 @@ $(ECO2)/1_synth.v: $(ECO2)/stamps/eco2_synth.sum
 	RTL_FILES="$(ECO2_RTL)" RESULTS=$(ECO2) $(ECO2_TIMED) $(YOSYS) -q -l $(ECO2)/logs/1_synth.log -c flow/synth.tcl \
 	    > /dev/null || { tail -20 $(ECO2)/logs/1_synth.log; exit 1; }
 
-# The edit on release 1.1's final database, then the routing of the touched
-# nets with every other wire held
+# The edit on release 1.1's final database and the routing of the touched
+# nets with every other wire held. The new wires couple into release 1.1's
+# paths, so the release's own footprint-neutral ECO step follows on the
+# routed result, which takes the place of the Vt stage's database.
 $(ECO2)/5_4_eco.odb: $(ECO2)/stamps/eco2_stage.sum
 	@mkdir -p $(ECO2)/reports
 	RESULTS=$(ECO2) RELEASE=$(ECO1) $(ECO2_TIMED) $(OPENROAD) -no_init -exit eco/eco2.tcl \
@@ -545,6 +548,10 @@ $(ECO2)/5_4_eco.odb: $(ECO2)/stamps/eco2_stage.sum
 	ECO_NAME=eco2 RESULTS=$(ECO2) $(ECO2_TIMED) $(PYTHON) eco/route_loop.py > $(ECO2)/logs/eco2_route.log 2>&1 \
 	    || { tail -30 $(ECO2)/logs/eco2_route.log; exit 1; }
 	@grep -h "^ECO2" $(ECO2)/logs/eco2_edit.log $(ECO2)/logs/eco2_route.log | grep -v "read pin\|reroute"
+	mv $(ECO2)/5_4_eco.odb $(ECO2)/5_3_vt.odb
+	RESULTS=$(ECO2) $(ECO2_TIMED) $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO2)/logs/5_4_eco.log 2>&1 \
+	    || { tail -30 $(ECO2)/logs/5_4_eco.log; exit 1; }
+	@grep "^ECO" $(ECO2)/logs/5_4_eco.log
 
 # Filler, final database and GDS by the release's own steps, then the timing
 # around the changed fields before and after

@@ -325,6 +325,11 @@ The bridge's crossings are bounded by a maximum delay of one ``clk`` period, 889
 removed, because the receiving synchronizer waits at least two ``clk`` cycles before the held data is
 used. The reset pins are bounded likewise into their synchronizers.
 
+In ``shift`` the reset pins pass the synchronizers' test bypass and are timed against their own clocks
+at the shift period, with the tester's timing of the Girasol-DET Interface Specification, section 6.
+Only the synchronizers' first stages and the slave's main reset synchronizer carry exceptions there.
+``scan_en`` is timed against both clocks, so its hold into the ``pclk`` flip-flops is checked.
+
 9. Floorplan and power grid
 ===========================
 
@@ -382,10 +387,10 @@ sampled at its port to the edge at which its LLR is sampled at the output.
 11. Speed grade of 1.25 GHz
 ===========================
 
-The speed grade ``girasol_det_1250`` is release 1.1's function closed at a ``clk`` period of 800 ps,
-for a drive whose data rate needs 2.5 Gb/s. It is the same detector: release 1.1's RTL (the frozen RTL
-with the ECO 1 patch, made as ``make eco1-src`` makes it), the same testbench with its twelve runs and
-vectors, and the same latency of 13 cycles. It drops into the place of ``girasol_det`` in the SoC, so
+The speed grade ``girasol_det_1250`` is ECO 2's function closed at a ``clk`` period of 800 ps, for a
+drive whose data rate needs 2.5 Gb/s. It is the same detector: ECO 2's RTL (the frozen RTL with the
+ECO 1 and ECO 2 patches, made as ``make eco2-src`` makes it), the same testbench with its twelve runs
+and vectors, and the same latency of 13 cycles. It drops into the place of ``girasol_det`` in the SoC, so
 its outline, ports, pin shapes and pin order are release 1.1's. It is built from the same flow scripts
 as the release, with the settings of ``flow/levels/girasol_det_1250.tcl``, in ``build/girasol_det_1250``.
 The constraints are shared too. They take the ``clk`` period from ``CLK_PERIOD`` (889 ps when unset),
@@ -569,16 +574,36 @@ is kept. The Vt counts are recorded at every stage.
 1. The grade's section of this specification, its targets, budgets, clock plan, scan plan and Vt
    budget, then a review of it by one reviewer who did not write it, with each finding a row in the
    design review.
-2. Source: ``make eco1-src``'s patched copy, and a patch on a further copy only for a register that the
-   placed timing names.
+2. Source: ECO 2's patched copy, and a patch on a further copy only for a register that the placed
+   timing names.
 3. Synthesis, the floorplan with release 1.1's outline and pins, and placement with the scan out and
    back, judged against the placement target. The mapping script has no delay target, so synthesis
    gives release 1.1's netlist, and repair from placement on makes up the period.
 4. Clock tree, global routing, then detailed routing only with no overflow and setup nearly met. The
    detailed routes of the levels run one at a time, since one took 19.7 GB of the machine's 48 GB.
-5. Vt stage, ECO stage and views, as in the release, then sign-off of all three levels from one clean
-   checkout.
+5. Vt stage, ECO stage and views, as in the release, then sign-off of ECO 2 and the grade from one
+   clean checkout.
 
 The flow scripts are shared by the levels and read their settings per level. Releases 1.0 and 1.1
 must still rebuild to the same final netlists as their release runs: a digest of each released final
 netlist is kept with the sign-off scripts, and ``make signoff`` fails when a rebuild differs.
+
+12. ECO 2
+=========
+
+``girasol_det_eco2`` is release 1.1 with a ``STATUS`` word and a ``COMMIT`` read that describe one
+``clk`` edge (Girasol-DET Interface Specification, section 4.2), at 889 ps, in release 1.1's outline,
+ports and pins, and under the block's own limits. Releases 1.0 and 1.1 read ARMED, SWAPPED and the
+swapped zone one edge behind the busy bits in the cycle after a ``sector_start``.
+
+The register file shows ``armed & ~apply``, ``swapped | launch`` and ``launch ? load_zone : swap_zone``.
+The change is a patch in ``eco/`` on ECO 1's patched copy of the RTL and testbench, and a scripted
+stage on release 1.1's routed database: the new fields are built from the registers that already
+exist, in the polarity that each read pin takes, the read pins move to them, and inverters left
+without a load are removed. New cells are legalized with every other cell locked, and only the touched
+nets are routed, with every other wire held. The new wires couple into neighbouring paths of release
+1.1, so the release's footprint-neutral ECO step (faster flavours on failing setup paths) follows on
+the routed result. The plan is 13 cells added, 5 removed, none moved and at
+most 39 nets rerouted or removed, which the sign-off configuration holds as goals. Release 1.1's
+final netlist must rebuild to its digest before the stage runs.
+

@@ -332,3 +332,59 @@ defect itself:
 
    CHECK FAILED at 9818.271 ns: setup at the first edge after presetn, rst_n after clk edge -1: the
    write that ended with apb_pslverr took effect
+
+7. ECO 2 bench
+==============
+
+ECO 2 (Girasol-DET Interface Specification, section 4.2) carries its bench change in the same patch as
+its RTL change, applied on top of ECO 1's under ``build/girasol_det_eco2/src``. The speed grade's source
+takes both patches. The bench list of ``eco/design_eco2.json`` and ``grade/design.json`` keeps twelve
+runs: ``zone_sweep`` is followed by ``status_edge`` in the same simulation (``+then=status_edge``), and
+``+test=status_edge`` runs the sweep alone.
+
+``status_edge`` keeps a model of the zone and commit state after every ``clk`` edge, built from the load
+and swap rules of the Interface Specification, section 3.1, and the register definitions of section
+4.2, and fed from the strobes as the bench drives them. The ``clk`` edge whose state a register read
+returns is given by the crossing only within bounds, so the run measures it first. It requests a load
+at every edge, with ``zone_id`` equal to the edge number modulo 64, reads ``STATUS`` six times, and
+takes the edge from bits 13:8. Every read is set up between a quarter and three quarters of a ``clk``
+period after a ``clk`` edge, so the edge does not move from read to read, and the six reads must agree.
+
+The sweep then moves ``sector_start`` one edge at a time from 16 edges before the read's edge to 14
+after it, in the three cases of the table below, once with ``STATUS`` reads and once with ``COMMIT``
+reads: 186 reads in all. Every bit of every word is compared with the model's word for the read's
+edge, and a failed read names the case, the offset of ``sector_start``, the word read, the word
+expected and the fields that differ.
+
+====================  ===================================================================  ========
+Case                  Set-up before each read                                              Words
+====================  ===================================================================  ========
+First swap            ``rst_n`` alone pulsed at its minimum length, zone 5 written,        6
+                      ``OFFSET0`` = 100, ``COMMIT`` = 1, load of zone 5 at s - 4
+Zone A to zone B      zones 9 and 54 swapped in by turns, ``COMMIT`` = 1, load at s - 4    10
+Load one edge ahead   zone 21 swapped in and loaded, ``COMMIT`` = 1, load of zone 42 at    4
+                      s - 1, so the ``sector_start`` applies the set and launches nothing
+====================  ===================================================================  ========
+
+The Words column counts the distinct ``STATUS`` words that the model expects over the sweep. On the
+patched RTL at 889 ps all twelve runs pass, in 8.6 s together, and ``status_edge`` alone also passes at
+0.8, 1.0 and 1.3 ns. On release 1.1's RTL the sweep fails exactly where ``sector_start`` is sampled at
+the read's own edge, once in each of the six sweeps:
+
+.. code-block:: text
+
+   CHECK FAILED at 38939.644 ns: first swap of zone 5, STATUS read, sector_start at read edge +0: read 0x0000050b, expected 0x0005051a (ARMED, SWAPPED, 21:16)
+   CHECK FAILED at 48919.558 ns: first swap of zone 5, COMMIT read, sector_start at read edge +0: read 0x00000001, expected 0x00000000 (ARMED)
+   CHECK FAILED at 56759.649 ns: swap from zone 9 to zone 54, STATUS read, sector_start at read edge +0: read 0x0009361b, expected 0x0036361a (ARMED, 21:16)
+   CHECK FAILED at 62879.525 ns: swap from zone 9 to zone 54, COMMIT read, sector_start at read edge +0: read 0x00000001, expected 0x00000000 (ARMED)
+   CHECK FAILED at 69029.627 ns: zone 21 in use, load of zone 42 one edge ahead, STATUS read, sector_start at read edge +0: read 0x00152a15, expected 0x00152a14 (ARMED)
+   CHECK FAILED at 75119.277 ns: zone 21 in use, load of zone 42 one edge ahead, COMMIT read, sector_start at read edge +0: read 0x00000001, expected 0x00000000 (ARMED)
+   BENCH FAIL: 6 checks failed
+
+The same fault is planted at every sign-off of ECO 2 by ``tests/cases/status_edge_release_1_1.patch``,
+which restores release 1.1's three fields, and the bench must catch it (the sign-off's faults check).
+
+The model counts a ``zone_load`` sampled at the current edge as LOAD_BUSY, takes SWAP_BUSY as set
+from the launching edge s to s + 9, and arms a commit from the end of its write, since every commit in
+the run ends tens of edges before any ``sector_start``. The 2-edge rule between a commit and the
+``sector_start`` that applies it is therefore not tested by this run.

@@ -164,9 +164,10 @@ set added {}
 set touched {}
 
 # A cell of the release flavour with its inputs on the given nets, driving a
-# new net of its own name
+# new net of the given name. The cell takes the name with _cell, since a
+# Verilog netlist cannot give a cell and a net one name.
 proc add_cell {master name inputs} {
-    set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] ${name}_cell]
     set net  [odb::dbNet_create $::block $name]
     foreach {pin source} $inputs {
         [$inst findITerm $pin] connect $source
@@ -188,7 +189,7 @@ set swapped_n  [register_net swapped]
 
 # apply = sector_start & armed & ~commit_late & ~commit_later
 set sector     [add_cell INVx1  eco2_sector       [list A $sector_n]]
-set applying   [add_cell AND3x1 eco2_apply_gate   [list A $sector B $late_n C $later_n]]
+set applying   [add_cell AND3x1 eco2_apply        [list A $sector B $late_n C $later_n]]
 
 # launch = sector_start & loaded & ~kept
 set loaded     [add_cell INVx1  eco2_loaded       [list A $loaded_n]]
