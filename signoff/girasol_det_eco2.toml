@@ -122,6 +122,14 @@ to     = ["u_prst_sync.meta_n"]
 modes  = ["func"]
 reason = "presetn is asynchronous and passes two pclk flip-flops in u_prst_sync (meta_n, sync_n) before it resets anything. The test_mode bypass is held off in this mode."
 
+# In shift the test bypass passes rst_n straight to the clk side
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_bridge.u_main_reset_sync.meta"]
+modes  = ["shift"]
+reason = "with test_mode high the main reset comes straight from rst_n, and it reaches pclk only as a level through u_main_reset_sync (meta, data_out), which ends a pending transfer with apb_pslverr and resets no pclk flip-flop"
+
 # APB bridge
 [[crossing]]
 scheme = "synchroniser"
