@@ -129,13 +129,12 @@ S3    medium    An outline of 221.00 x 109.82 um, or        Width and height goa
 S4    low       Scaling the memory estimates to 1.25 GHz    Estimates kept at 4 mW and 1 mW; the        grade sign-off (power,
                 would count the clock's rise twice, since   memories' share given to integration is     ir); integration notes
                 Liberty power scales already.               the estimate alone (spec 11.1).
-S5    low       Two detailed routes at once take about 39   The levels' detailed routes take turns by   clean ``make signoff`` of
-                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    all three levels, runs 14
-                                                            run side by side.                           and 16: routes in turn,
-                                                                                                        the grade's 20.0 and 19.9
-                                                                                                        GB; machine peak 38.6 and
-                                                                                                        42.7 GB (ECO 1's stage
-                                                                                                        beside the grade's route)
+S5    low       Two detailed routes at once take about 39   The levels' detailed routes take turns by   clean ``make signoff``,
+                GB of the machine's 48 GB.                  a lock in the Makefile; the other stages    runs 14, 16 and 17: routes
+                                                            run side by side.                           in turn, the grade's 20.0,
+                                                                                                        19.9 and 20.5 GB; machine
+                                                                                                        peak 38.6, 42.7 and 35.1
+                                                                                                        GB
 S6    high      The ECO stage's swaps have no Vt bound and  Budget step after the ECO's swaps, and      Vt counts of every stage;
                 could end near 28.5% SLVT; its clock swaps  every stage stops on a missed bound; clock  Vt count of the final
                 contradict RVT clock buffers.               buffers are LVT by plan (spec 11.6).        netlist

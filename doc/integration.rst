@@ -65,18 +65,18 @@ insertion delay after the edge at the pin. The timing models carry that delay in
 and as clock tree path arcs, and the integrator balances the top's tree against it. Section 6 gives the
 mean register arrival and the offset of each port register from it at SS and FF. The port-register
 report reads each register at its early arrival with the constraints' 5% derate, and there every
-register of a functional ``clk`` port is clocked 16 to 42 ps ahead of the mean at SS in run 12. The
+register of a functional ``clk`` port is clocked 15 to 42 ps ahead of the mean at SS in run 17. The
 derate alone moves these registers about 19 ps earlier, so without it they lie between 24 ps ahead of
 the mean and 4 ps after it.
 
 Because the input registers are clocked late, the block's inputs carry a large hold requirement at the
-pin (up to 279 ps at SS for the samples in run 12) and a negative setup requirement. A top register
+pin (up to 279 ps at SS for the samples in run 17) and a negative setup requirement. A top register
 that launches into the block from the same clock edge meets hold only if its own clock arrives about
 one block insertion delay after the block's clock pin, or if its path is delayed by as much.
 
 The ``clk`` pin loads the top's clock net with about 16 fF, mostly the wire from the pin to the first
 buffer of the tree. The constraints drive every input with a BUFx2, which on this pin adds 75 ps at SS
-to every register arrival in run 12 (sign-off's mean arrival of 454.3 ps, which includes it, against
+to every register arrival in run 17 (sign-off's mean arrival of 454.3 ps, which includes it, against
 379.1 ps without it). Both means lie midway between the early and the late arrival of each register,
 so the derates do not enter the difference. The top should drive ``clk`` from a strong buffer close to
 the pin.
@@ -94,6 +94,10 @@ Reset         Minimum low time             First transfer after the pin rises
 ``presetn``   4 ``pclk`` periods (40 ns)   APB at the third ``pclk`` edge with
                                            ``presetn`` high
 ============  ===========================  ============================================
+
+In test, with ``test_mode`` high, both pins bypass their synchronizers and act at the next edge of their
+clock. The tester may drive them in capture, between the clock edge at the registers and 5 ns after it,
+and the ``shift`` constraints time them so (interface, section 6).
 
 3. Software sequence
 ====================
@@ -223,8 +227,8 @@ difference seen between a model and the flat block was 0.08 ps.
 6. Figures of the final database
 ================================
 
-The figures below are from run 12, the ECO 1 database of release 1.1, with the hand-off views written
-from it by ``make eco1-views`` and checked by ``make eco1-check-views``. Port figures count from the
+The figures below are from run 17, the ECO 2 database of release 1.4, with the hand-off views written
+from it by ``make eco2-views`` and checked by ``make eco2-check-views``. Port figures count from the
 clock edge at the block's pin, in ps, as the models give them. A positive setup is needed before the
 edge and a positive hold after it.
 
@@ -237,36 +241,36 @@ or on the specification's per-macro power, and are estimates.
 =================================================  ====================  =================  ===========================  ======
 Figure                                             SS                    FF                 Source                       Run
 =================================================  ====================  =================  ===========================  ======
-``clk`` mean register arrival                      379.1 ps              216.1 ps           port-register report, views  run 12
-``clk`` port registers against the mean, derated   -42.0 to -15.5 ps     -24.4 to -7.6 ps   port-register report, views  run 12
-``pclk`` mean register arrival                     142.4 ps              77.9 ps            port-register report, views  run 12
-``pclk`` port registers against the mean, derated  -21.4 to -0.4 ps      -11.5 to -0.5 ps   port-register report, views  run 12
-``clk`` clock tree path, earliest / latest         327.2 / 471.7 ps      185.2 / 254.7 ps   timing models                run 12
-``pclk`` clock tree path, earliest / latest        122.1 / 179.1 ps      67.0 / 88.4 ps     timing models                run 12
-``clk`` and ``pclk`` pin capacitance               15.8, 5.3 fF          16.3, 5.8 fF       timing models                run 12
-``clk`` mean arrival, BUFx2 driver and 5% OCV      454.3 ps              239.2 ps           sign-off, timing             run 12
-``clk`` register skew, port-register offset        85.8, 33.5 ps                            sign-off, clocks             run 12
-Samples, setup                                     -216 to -144 ps       -132 to -105 ps    flat figures, check-views    run 12
-Samples, hold                                      201 to 279 ps         134 to 161 ps      flat figures, check-views    run 12
-Strobes, setup                                     -192 to -152 ps       -123 to -107 ps    flat figures, check-views    run 12
-Strobes, hold                                      203 to 258 ps         132 to 153 ps      flat figures, check-views    run 12
-LLRs, clock-to-output, earliest to latest          488 to 586 ps         266 to 310 ps      flat figures, check-views    run 12
-APB inputs, setup                                  -8 to 93 ps           -11 to 36 ps       flat figures, check-views    run 12
-APB inputs, hold                                   13 to 47 ps           16 to 33 ps        flat figures, check-views    run 12
-APB outputs, clock-to-output, earliest to latest   253 to 349 ps         129 to 166 ps      flat figures, check-views    run 12
-Scan inputs, setup                                 -213 to 21 ps         -131 to 0 ps       flat figures, check-views    run 12
-Scan inputs, hold                                  19 to 270 ps          24 to 159 ps       flat figures, check-views    run 12
-Scan outputs, clock-to-output, earliest to latest  343 to 840 ps         175 to 456 ps      flat figures, check-views    run 12
-``rst_n`` and ``presetn``, setup                   -309, -82 ps          -179, -48 ps       flat figures, check-views    run 12
-Power, total (E)                                   44.85 mW                                 sign-off, power              run 12
-Power, clock tree                                  3.19 mW                                  sign-off, power              run 12
-Power, registers                                   3.38 mW                                  sign-off, power              run 12
-Power, logic                                       4.32 mW                                  sign-off, power              run 12
-Power, memories (E)                                33.95 mW                                 sign-off, power              run 12
-Power, memories by their Liberty (E)               18.95 mW                                 sign-off, each instance      run 12
-Power, leakage                                     0.96 mW                                  sign-off, power              run 12
-Cells of 54,277, RVT / LVT / SLVT                  51,728 / 1,702 / 847                     ``vt_count.py``, netlist     run 12
-Shares, RVT / LVT / SLVT                           95.3 / 3.1 / 1.6%                        ``vt_count.py``, netlist     run 12
+``clk`` mean register arrival                      379.1 ps              216.1 ps           port-register report, views  run 17
+``clk`` port registers against the mean, derated   -42.0 to -15.4 ps     -24.4 to -7.6 ps   port-register report, views  run 17
+``pclk`` mean register arrival                     142.4 ps              77.9 ps            port-register report, views  run 17
+``pclk`` port registers against the mean, derated  -21.4 to -0.4 ps      -11.5 to -0.5 ps   port-register report, views  run 17
+``clk`` clock tree path, earliest / latest         327.2 / 471.7 ps      185.2 / 254.7 ps   timing models                run 17
+``pclk`` clock tree path, earliest / latest        122.1 / 179.1 ps      67.0 / 88.4 ps     timing models                run 17
+``clk`` and ``pclk`` pin capacitance               15.8, 5.3 fF          16.3, 5.8 fF       timing models                run 17
+``clk`` mean arrival, BUFx2 driver and 5% OCV      454.3 ps              239.2 ps           sign-off, timing             run 17
+``clk`` register skew, port-register offset        85.8, 33.5 ps                            sign-off, clocks             run 17
+Samples, setup                                     -216 to -144 ps       -132 to -105 ps    flat figures, check-views    run 17
+Samples, hold                                      201 to 279 ps         134 to 161 ps      flat figures, check-views    run 17
+Strobes, setup                                     -192 to -152 ps       -123 to -107 ps    flat figures, check-views    run 17
+Strobes, hold                                      203 to 258 ps         132 to 153 ps      flat figures, check-views    run 17
+LLRs, clock-to-output, earliest to latest          488 to 586 ps         266 to 310 ps      flat figures, check-views    run 17
+APB inputs, setup                                  -8 to 93 ps           -11 to 36 ps       flat figures, check-views    run 17
+APB inputs, hold                                   13 to 47 ps           16 to 33 ps        flat figures, check-views    run 17
+APB outputs, clock-to-output, earliest to latest   253 to 349 ps         129 to 166 ps      flat figures, check-views    run 17
+Scan inputs, setup                                 -213 to 21 ps         -131 to 0 ps       flat figures, check-views    run 17
+Scan inputs, hold                                  19 to 270 ps          24 to 159 ps       flat figures, check-views    run 17
+Scan outputs, clock-to-output, earliest to latest  343 to 840 ps         175 to 456 ps      flat figures, check-views    run 17
+``rst_n`` and ``presetn``, setup                   -309, -82 ps          -179, -48 ps       flat figures, check-views    run 17
+Power, total (E)                                   44.85 mW                                 sign-off, power              run 17
+Power, clock tree                                  3.19 mW                                  sign-off, power              run 17
+Power, registers                                   3.38 mW                                  sign-off, power              run 17
+Power, logic                                       4.32 mW                                  sign-off, power              run 17
+Power, memories (E)                                33.95 mW                                 sign-off, power              run 17
+Power, memories by their Liberty (E)               18.95 mW                                 sign-off, each instance      run 17
+Power, leakage                                     0.96 mW                                  sign-off, power              run 17
+Cells of 54,285, RVT / LVT / SLVT                  51,728 / 1,710 / 847                     ``vt_count.py``, netlist     run 17
+Shares, RVT / LVT / SLVT                           95.3 / 3.2 / 1.6%                        ``vt_count.py``, netlist     run 17
 =================================================  ====================  =================  ===========================  ======
 
 Arrivals from the port-register report and the models have no clock-port driver. The models carry no
@@ -283,10 +287,10 @@ a simulation without cell delays, so glitches are left out. The groups add up to
 rounding. Scan ports are timed here in ``func`` mode, in which the chains do not shift.
 
 The port-register offset is the sign-off item of mode ``func`` at SS, which also counts the registers
-behind the scan ports that the port-register report leaves out. In run 12 its largest offset is that
-of the register behind ``scan_out[6]``, which is clocked 33.5 ps after the mean. The sign-off figure
-``port_skew_ns`` (48.7 ps in run 12) is that of mode ``shift``, in which ``scan_en`` is timed, so
-every register of ``clk`` counts as a port register under a bound of 500 ps.
+behind the scan ports that the port-register report leaves out. In run 17 its largest offset is that
+of ``u_output.g_requant_lane[0].u_requant.shift[1]``, which is clocked 33.5 ps after the mean. The
+sign-off figure ``port_skew_ns`` (48.7 ps in run 17) is that of mode ``shift``, in which ``scan_en``
+is timed, so every register of ``clk`` counts as a port register under a bound of 500 ps.
 
 6.2 Vt counts by unit
 ---------------------
@@ -299,25 +303,25 @@ clock tree (with the tree builder's dummy loads) and the buffers on port nets ar
 ============  ======  ======  =====  ====  ==========  ======
 Unit          Cells   RVT     LVT    SLVT  SLVT share  Run
 ============  ======  ======  =====  ====  ==========  ======
-reader_align  3,428   3,413   12     3     0.1%        run 12
-conv_layer    12,206  12,094  88     24    0.2%        run 12
-fusion_layer  23,170  22,383  603    184   0.8%        run 12
-output_layer  10,064  8,840   750    474   4.7%        run 12
-zone_ctrl     2,045   1,955   65     25    1.2%        run 12
-reg_file      972     810     97     65    6.7%        run 12
-apb_bridge    1,042   995     39     8     0.8%        run 12
-reset_sync    8       8       0      0     0.0%        run 12
-top level     103     103     0      0     0.0%        run 12
-clock tree    1,081   970     47     64    5.9%        run 12
-port buffers  158     157     1      0     0.0%        run 12
-Total         54,277  51,728  1,702  847   1.6%        run 12
+reader_align  3,428   3,413   12     3     0.1%        run 17
+conv_layer    12,206  12,093  89     24    0.2%        run 17
+fusion_layer  23,170  22,383  603    184   0.8%        run 17
+output_layer  10,064  8,840   750    474   4.7%        run 17
+zone_ctrl     2,045   1,948   72     25    1.2%        run 17
+reg_file      972     810     97     65    6.7%        run 17
+apb_bridge    1,050   1,003   39     8     0.8%        run 17
+reset_sync    8       8       0      0     0.0%        run 17
+top level     103     103     0      0     0.0%        run 17
+clock tree    1,081   970     47     64    5.9%        run 17
+port buffers  158     157     1      0     0.0%        run 17
+Total         54,285  51,728  1,710  847   1.6%        run 17
 ============  ======  ======  =====  ====  ==========  ======
 
 7. Memory power
 ===============
 
 The specification's estimates for the memories add to 15 mW (4 mW for each line buffer and 1 mW for
-each zone memory), but run 12 gives 34.0 mW of its 44.8 mW to them. The sign-off power check adds the
+each zone memory), but run 17 gives 34.0 mW of its 44.8 mW to them. The sign-off power check adds the
 specification's estimate to each instance on top of what the macro's Liberty states, so the memories
 are counted twice.
 
@@ -331,7 +335,7 @@ buffers, which are enabled on every valid pair.
 
 Neither part is a measured figure. Until the memories have characterized views, the memory power of the
 block is taken as the specification's 15 mW, an estimate, and the block's total as about 26 mW
-(44.8 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 12 works from the same 44.8 mW,
+(44.8 - 19.0 mW), also an estimate. The sign-off IR-drop check of run 17 works from the same 44.8 mW,
 which is the safe side.
 
 8. Estimates and unchecked items
@@ -355,7 +359,9 @@ The following figures and views rest on estimates or were not checked.
 The speed grade runs ``clk`` at 800 ps and drops into release 1.1's place: its outline, pins, pin
 shapes and pin order are release 1.1's, its cell is ``girasol_det`` with the same ports, and its
 hand-off views are built by ``make g1250-views`` into ``build/girasol_det_1250/views/`` under the same
-names. The figures below are from run 16, the release run of the grade at ``28e1512`` (release 1.3),
+names. Release 1.3 is the grade's signed-off release and carries the ``STATUS`` fault that ECO 2
+mends; the grade with ECO 2's function missed setup at SS by 4.2 ps in run 17 and has no views to
+hand off. The figures below are from run 16, the release run of the grade at ``28e1512`` (release 1.3),
 with the views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both
 fault cases, within that run's ``make signoff``. The views' reports and flat port timing are byte for
 byte those of run 15, the development run of the same ECO stage. Run 14's figures (release 1.2),

@@ -381,6 +381,9 @@ the read's own edge, once in each of the six sweeps:
    CHECK FAILED at 75119.277 ns: zone 21 in use, load of zone 42 one edge ahead, COMMIT read, sector_start at read edge +0: read 0x00000001, expected 0x00000000 (ARMED)
    BENCH FAIL: 6 checks failed
 
+With ``FUSION_WIDTH`` set to 3 in a copy of each RTL, ``status_edge`` alone fails the same six reads on
+release 1.1's RTL and passes on ECO 2's.
+
 The same fault is planted at every sign-off of ECO 2 by ``tests/cases/status_edge_release_1_1.patch``,
 which restores release 1.1's three fields, and the bench must catch it (the sign-off's faults check).
 

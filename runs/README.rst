@@ -25,7 +25,11 @@ levels from a clean checkout with an empty build folder, release 1.2, and its ro
 grade's database with the sign-off command's slacks. Run 15 took a copy of run 14's build through
 the grade's new ECO stage and everything after it, and its slacks are the sign-off command's. Run 16
 is again one ``make signoff`` of all three levels from a clean checkout with an empty build folder,
-release 1.3; its grade's final netlist is run 15's.
+release 1.3; its grade's final netlist is run 15's. Run 17d is ECO 2's stage on a development build
+of releases 1.0 and 1.1 made at ``4c581b5``, with ECO 2's scripts of ``b644271``; its slacks are the
+sign-off command's, whose crossings check failed on the entry that ``035b0bb`` added. Run 17 is one ``make signoff`` of ECO 2 and the speed
+grade from a clean checkout with an empty build folder, release 1.4; its rows give ECO 2's database
+and the grade's, with the sign-off command's slacks.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -54,6 +58,9 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 14   3 levels, SIGNOFF PASS      59f8dd6  +1.4    0        +8.2   0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``14_release_1_2.rst``
 15   grade ECO, SIGNOFF PASS     a134204  +6.5    0        +12.0  0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``15_clock_spread_eco.rst``
 16   3 levels, SIGNOFF PASS      28e1512  +6.5    0        +12.0  0         0      7,426       59,593  63.4% / 16.6% / 20.0%  ``16_release_1_3.rst``
+17d  ECO 2, development          b644271  +0.4    0        +13.2  0         0      6,939       54,285  95.3% / 3.2% / 1.6%    ``17_release_1_4.rst``
+17   ECO 2, SIGNOFF PASS         035b0bb  +0.4    0        +13.2  0         0      6,939       54,285  95.3% / 3.2% / 1.6%    ``17_release_1_4.rst``
+17   grade, sign-off FAIL        035b0bb  -4.2    -4.2     +6.4   0         0      7,504       60,772  61.9% / 18.1% / 20.0%  ``17_release_1_4.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

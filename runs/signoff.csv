@@ -26,19 +26,19 @@ girasol_det_1250,bench_llrs_per_cycle,2
 girasol_det_1250,bench_offsets_latency_cycles,13
 girasol_det_1250,bench_stream_end_ns,17546.6
 girasol_det_1250,bench_stream_start_ns,12155.4
-girasol_det_1250,cell_area_um2,7425.52
+girasol_det_1250,cell_area_um2,7503.55
 girasol_det_1250,core_area_um2,22861.4
 girasol_det_1250,die_area_um2,24270.5
-girasol_det_1250,excepted_endpoints,594
-girasol_det_1250,exceptions,13
-girasol_det_1250,hold_slack_ns,0.011964
-girasol_det_1250,max_delays_ns,5.8
+girasol_det_1250,excepted_endpoints,9055
+girasol_det_1250,exceptions,15
+girasol_det_1250,hold_slack_ns,0.006416
+girasol_det_1250,max_delays_ns,15.8
 girasol_det_1250,period_ns,0.8
-girasol_det_1250,power_mw,49.9506
-girasol_det_1250,setup_slack_ns,0.006505
-girasol_det_1250,synth_cells,52336
-girasol_det_1250,timed_endpoints,23418
-girasol_det_1250,wire_length_um,380758
+girasol_det_1250,power_mw,49.9695
+girasol_det_1250,setup_slack_ns,-0.004224
+girasol_det_1250,synth_cells,52361
+girasol_det_1250,timed_endpoints,23422
+girasol_det_1250,wire_length_um,384091
 girasol_det_eco1,bench_apb_cycles_max,4
 girasol_det_eco1,bench_gaps_llrs_per_cycle,1.419
 girasol_det_eco1,bench_latency_cycles,13
@@ -59,3 +59,23 @@ girasol_det_eco1,setup_slack_ns,0.000435
 girasol_det_eco1,synth_cells,52336
 girasol_det_eco1,timed_endpoints,23418
 girasol_det_eco1,wire_length_um,373270
+girasol_det_eco2,bench_apb_cycles_max,4
+girasol_det_eco2,bench_gaps_llrs_per_cycle,1.419
+girasol_det_eco2,bench_latency_cycles,13
+girasol_det_eco2,bench_llrs_per_cycle,2
+girasol_det_eco2,bench_offsets_latency_cycles,13
+girasol_det_eco2,bench_stream_end_ns,18147.3
+girasol_det_eco2,bench_stream_start_ns,12156.3
+girasol_det_eco2,cell_area_um2,6939.31
+girasol_det_eco2,core_area_um2,22861.4
+girasol_det_eco2,die_area_um2,24270.5
+girasol_det_eco2,excepted_endpoints,9055
+girasol_det_eco2,exceptions,15
+girasol_det_eco2,hold_slack_ns,0.013244
+girasol_det_eco2,max_delays_ns,15.889
+girasol_det_eco2,period_ns,0.889
+girasol_det_eco2,power_mw,44.8455
+girasol_det_eco2,setup_slack_ns,0.000435
+girasol_det_eco2,synth_cells,52361
+girasol_det_eco2,timed_endpoints,23422
+girasol_det_eco2,wire_length_um,373330
