@@ -145,7 +145,8 @@ through global placement with the floorplan and scan check and its fault cases (
 the chains' west ends failed on the release's placed database, and the Vt budget check failed on a
 database a third SLVT) and `signoff run --early` on its placed database. Both flows run beside all of
 these from the start. It ends with a line `ci: N passed, M failed`. On a clean clone of
-`035b0bb` with an empty HOME it took 25.4 minutes (18 passed, 0 failed), beside run 17's last hour.
+`035b0bb` with an empty HOME it took 25.4 minutes (18 passed, 0 failed), beside run 17's last hour,
+and on a clean clone of `6b0cc29`, with nothing else running, 21.4 minutes (18 passed, 0 failed).
 
 ## Layout of the repository
 
