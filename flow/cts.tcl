@@ -84,10 +84,27 @@ proc net_driver {net} {
     return NULL
 }
 
+# Whether a net of the tree drives a clock buffer of the builder's (the
+# memories' own buffers do not count)
+proc drives_buffer {net} {
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set master [[[$pin getInst] getMaster] getName]
+        if {![string match clkbuf_* [[$pin getInst] getName]]} continue
+        if {[string match clkbuf_memory_* [[$pin getInst] getName]]} continue
+        if {[string match BUFx*_ASAP7_75t_* $master] || [string match CLKBUF* $master]} { return 1 }
+    }
+    return 0
+}
+
 # Each memory gets a buffer of its own beside its clock pin, driven from the
 # net above the nearest leaf buffer, so that it sees the insertion delay of
 # that leaf. Hung on the leaf net itself, a memory 57 um away loaded the leaf
-# to a 194 ps slew and was clocked 89 ps after the register mean.
+# to a 194 ps slew and was clocked 89 ps after the register mean. With
+# memory_pure_leaf, a net that also drives clock buffers of the builder's is
+# no leaf for a memory: in run 17 the grade's g_ram[1] hung beside a level-1
+# buffer whose net held one register, so its buffer was driven from the root
+# net, and the memory was clocked 205 ps before the register mean at SS.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set leaves_of [dict create]
@@ -107,6 +124,7 @@ foreach entry $memory_clocks {
     foreach leaf $leaves {
         set driver [net_driver $leaf]
         if {$driver eq "NULL"} continue
+        if {$memory_pure_leaf && [drives_buffer $leaf]} continue
         lassign [$driver getAvgXY] ok dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -205,16 +223,6 @@ puts "CLOCK SINK moved $moved registers to a nearer leaf"
 # Checked on run 13i's tree database: one register moved, spread 42.0 ps to
 # 32.3 ps at SS.
 if {$clock_balance} {
-    proc drives_buffer {net} {
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} continue
-            set master [[[$pin getInst] getMaster] getName]
-            if {![string match clkbuf_* [[$pin getInst] getName]]} continue
-            if {[string match clkbuf_memory_* [[$pin getInst] getName]]} continue
-            if {[string match BUFx*_ASAP7_75t_* $master] || [string match CLKBUF* $master]} { return 1 }
-        }
-        return 0
-    }
     set lifted 0
     foreach root $tree_roots {
         set pure {}

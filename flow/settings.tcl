@@ -124,6 +124,11 @@ set hold_margin    20
 set clock_vt       R
 set clock_balance  0
 
+# A memory's clock buffer hung only beside the driver of a leaf net that
+# drives no clock buffer of the tree builder's, so that none hangs from a net
+# near the top of the tree
+set memory_pure_leaf 0
+
 # Routed wires raised the slew on two scan flops' nets from under Liberty's
 # 320 ps to 374 ps at SS in run 09, so design repair aims this many percent
 # under the limit

@@ -34,3 +34,6 @@ set clock_balance  1
 
 # Five points inside sign-off's 25% SLVT and 35% RVT
 set vt_budget      {20 40}
+
+# Run 17 hung g_ram[1]'s clock from the root net, 205 ps early at SS
+set memory_pure_leaf 1
