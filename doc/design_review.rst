@@ -134,7 +134,9 @@ S5    low       Two detailed routes at once take about 39   The levels' detailed
                                                             run side by side.                           in turn, the grade's 20.0,
                                                                                                         19.9 and 20.5 GB; machine
                                                                                                         peak 38.6, 42.7 and 35.1
-                                                                                                        GB
+                                                                                                        GB; run 18: 20.5 GB, peak
+                                                                                                        45.6 GB with two release
+                                                                                                        checks beside
 S6    high      The ECO stage's swaps have no Vt bound and  Budget step after the ECO's swaps, and      Vt counts of every stage;
                 could end near 28.5% SLVT; its clock swaps  every stage stops on a missed bound; clock  Vt count of the final
                 contradict RVT clock buffers.               buffers are LVT by plan (spec 11.6).        netlist
@@ -149,14 +151,18 @@ S8    medium    The 40 ps target had no defined measure or  Target defined as th
                                                             final views; clock cell Vt swaps in the     ps in its views (open),
                                                             routed ECO stage (spec 11.3).               runs 15 and 16 37.6 ps
                                                                                                         (33.5 ps after the ECO
-                                                                                                        stage)
+                                                                                                        stage); run 18 31.9 ps
+                                                                                                        (30.8 ps)
 S9    medium    Synthesis merges a duplicated register      A duplicate must carry a keep attribute     not exercised: no RTL
                 with its original, so a duplicate would do  that reaches the cell, and is counted in    patch was made for the
                 nothing.                                    the netlist (spec 11.5).                    grade
 S10   low       The memory clock pins were outside the      Memories hung after balancing, and each     clock group reports (run
                 skew target, and one was clocked 44 ps      memory's latency against the register mean  14's views: -24.7 to -4.8
-                after the register mean in an early run.    reported (spec 11.3).                       ps); sign-off setup and
-                                                                                                        hold at the memory pins
+                after the register mean in an early run.    reported; in the grade, hung only beside    ps); sign-off setup and
+                                                            leaves that drive no clock buffer (spec     hold at the memory pins;
+                                                            11.3).                                      run 17: one memory -204.7
+                                                                                                        ps, setup missed; run 18's
+                                                                                                        views: -21.3 to -0.2 ps
 S11   low       A chain end in the west half can lie about  Bands of equal flop count; the              grade sign-off
                 177 um from its pin; bands by height were   ``scan_out`` budget judged by sign-off's    (``scan_out`` setup); scan
                 ambiguous.                                  port timing (spec 11.4).                    shift of all eight chains

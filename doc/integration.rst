@@ -228,7 +228,8 @@ difference seen between a model and the flat block was 0.08 ps.
 ================================
 
 The figures below are from run 17, the ECO 2 database of release 1.4, with the hand-off views written
-from it by ``make eco2-views`` and checked by ``make eco2-check-views``. Port figures count from the
+from it by ``make eco2-views`` and checked by ``make eco2-check-views``. Run 18 rebuilt the same final
+netlist and byte-identical timing models. Port figures count from the
 clock edge at the block's pin, in ps, as the models give them. A positive setup is needed before the
 edge and a positive hold after it.
 
@@ -359,49 +360,53 @@ The following figures and views rest on estimates or were not checked.
 The speed grade runs ``clk`` at 800 ps and drops into release 1.1's place: its outline, pins, pin
 shapes and pin order are release 1.1's, its cell is ``girasol_det`` with the same ports, and its
 hand-off views are built by ``make g1250-views`` into ``build/girasol_det_1250/views/`` under the same
-names. Release 1.3 is the grade's signed-off release and carries the ``STATUS`` fault that ECO 2
-mends; the grade with ECO 2's function missed setup at SS by 4.2 ps in run 17 and has no views to
-hand off. The figures below are from run 16, the release run of the grade at ``28e1512`` (release 1.3),
-with the views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both
-fault cases, within that run's ``make signoff``. The views' reports and flat port timing are byte for
-byte those of run 15, the development run of the same ECO stage. Run 14's figures (release 1.2),
-before the ECO stage's clock cell swaps, are in its record. Port figures count from the clock edge at
-the block's pin, in ps, as in section 6.
+names. Release 1.5 is the grade's signed-off release, with ECO 2's function, so its ``STATUS`` word
+and ``COMMIT`` read show one ``clk`` edge (interface, section 4.2); release 1.3 carries the fault.
+The figures below are from run 18, the release run of the grade at ``d4cd105`` (release 1.5), with the
+views written by ``make g1250-views`` and checked by ``make g1250-check-views`` with both fault cases,
+within that run's ``make signoff``. Run 16's figures (release 1.3) are in its record. Port figures
+count from the clock edge at the block's pin, in ps, as in section 6, and come from the flat timing of
+the view check.
 
 =================================================  ====================  =================  ======
 Figure                                             SS                    FF                 Run
 =================================================  ====================  =================  ======
-``clk`` mean register arrival                      324.1 ps              200.8 ps           run 16
-``clk`` register latency spread                    37.6 ps               36.6 ps            run 16
-``clk`` port registers against the mean, derated   -33.8 ps worst        -22.2 ps worst     run 16
-Memory clock pins against the register mean        -21.4 to -1.5 ps      -14.0 to +4.0 ps   run 16
-Samples, setup / hold                              -173 to -85 / 144     -122 to -90 / 119  run 16
-                                                   to 225 ps             to 148 ps
-Strobes, setup / hold                              -183 to -141 / 186    -127 to -107 /     run 16
-                                                   to 246 ps             130 to 154 ps
-LLRs, clock-to-output, earliest to latest          424 to 474 ps         245 to 268 ps      run 16
-APB inputs, setup / hold                           9 to 115 / -15 to     -7 to 43 / 5 to    run 16
-                                                   29 ps                 28 ps
-APB outputs, clock-to-output                       218 to 318 ps         119 to 159 ps      run 16
-Scan outputs, clock-to-output                      293 to 524 ps         157 to 294 ps      run 16
-Power, total, sign-off workload (E)                50.0 mW                                  run 16
-Memories, specification's estimate (E)             15.0 mW                                  run 16
-Memories in the sign-off total (E)                 36.0 mW                                  run 16
-Cells                                              59,593                                   run 16
-Shares, RVT / LVT / SLVT                           63.4 / 16.6 / 20.0%                      run 16
+``clk`` mean register arrival                      331.9 ps              202.4 ps           run 18
+``clk`` register latency spread                    31.9 ps               51.1 ps            run 18
+``clk`` port registers against the mean, derated   -29.1 ps worst        -20.3 ps worst     run 18
+Memory clock pins against the register mean        -21.3 to -0.2 ps      -15.3 to +4.6 ps   run 18
+Samples, setup / hold                              -182 to -145 / 189    -124 to -108 /     run 18
+                                                   to 236 ps             132 to 153 ps
+Strobes, setup / hold                              -191 to -161 / 202    -127 to -114 /     run 18
+                                                   to 253 ps             138 to 153 ps
+LLRs, clock-to-output, earliest to latest          443 to 518 ps         252 to 286 ps      run 18
+APB inputs, setup / hold                           9 to 112 / -15 to     -7 to 41 / 5 to    run 18
+                                                   30 ps                 29 ps
+APB outputs, clock-to-output                       217 to 307 ps         119 to 156 ps      run 18
+Scan inputs, setup / hold                          -185 to 20 / 20 to    -125 to -3 / 26    run 18
+                                                   225 ps                to 150 ps
+Scan outputs, clock-to-output                      287 to 529 ps         153 to 295 ps      run 18
+``rst_n`` and ``presetn``, setup                   -241, -48 ps          -152, -36 ps       run 18
+Power, total, sign-off workload (E)                49.9 mW                                  run 18
+Memories, specification's estimate (E)             15.0 mW                                  run 18
+Memories in the sign-off total (E)                 36.0 mW                                  run 18
+Cells                                              60,072                                   run 18
+Shares, RVT / LVT / SLVT                           63.6 / 17.1 / 19.3%                      run 18
 =================================================  ====================  =================  ======
 
 The memories' share of the grade is the specification's estimate alone, 4 mW for each line buffer and
 1 mW for each zone memory, unscaled. The sign-off total adds these estimates to the kit's Liberty power
 of each macro, which scales with the clock (21.0 mW of the 36.0 mW at 1.25 GHz), so the total counts the
-memories twice as in section 7, and the block without that double count is about 29.0 mW, an
+memories twice as in section 7, and the block without that double count is about 28.9 mW, an
 estimate.
 
-The scan outputs meet their functional budget at 800 ps. The latest, 524 ps after the clock edge at the
-pin at SS, is 200 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
+The scan outputs meet their functional budget at 800 ps. The latest, 529 ps after the clock edge at the
+pin at SS, is 197 ps after the mean register arrival, against the 418 ps that the 355 ps output delay
 leaves, because every ``clk`` chain of the grade ends in the west half. The memory clock pins are up to
-21 ps before the register mean at SS. The register latency spread at SS, 37.6 ps, is within the
-specification's 40 ps (section 11.3). In run 14 it was 55.6 ps, since the routed wires had made the
-gated subtrees late against the free tree; the ECO stage's clock cell swaps moved the free tree about
-10 ps later and the gated subtrees up to 11 ps earlier, so the LLR outputs leave about 7 ps later than
-in run 14 and the sample inputs need about 7 ps more hold.
+21 ps before the register mean at SS; in run 17, a build of the same function that was not released,
+the tree stage had hung ``u_zone_ctrl.g_ram[1]`` from the root net of ``clk``, 205 ps before the mean,
+and the grade's tree stage now hangs a memory only beside a leaf that drives no clock buffer
+(specification, section 11.3). The register latency spread at SS, 31.9 ps, is within the
+specification's 40 ps (section 11.3). At FF it is 51.1 ps, against 36.6 ps in run 16; the
+specification bounds the spread at SS alone, and a top that times this block at FF should take its
+register arrivals from the FF model rather than from the SS spread.

@@ -467,10 +467,13 @@ clock and outputs are held 0 ps after it.
 ---------------
 
 ``clk`` has one tree of BUFx4, BUFx8 and BUFx12 from OpenROAD's tree builder, as in section 6.5, and
-the memory clock pins are hung on the register tree after it is built. The grade's clock buffers are
-LVT. The release's mean register latency at SS was about 450 ps, so the 5% derate on each side of a
-path took up to 45 ps from it outside the common part of the tree, and the faster buffers cut that
-share with the insertion delay. Twenty-eight clock gates sit on
+the memory clock pins are hung on the register tree after it is built. In the grade a memory's buffer
+is fed only from above a leaf net that drives no clock buffer of the builder's: where the builder
+leaves a register on an upper net, that net is no leaf for a memory, since a memory hung there would
+be driven from near the root (205 ps before the register mean at SS in run 17). The grade's clock
+buffers are LVT. The release's mean register latency at SS was about 450 ps, so the 5% derate on each
+side of a path took up to 45 ps from it outside the common part of the tree, and the faster buffers
+cut that share with the insertion delay. Twenty-eight clock gates sit on
 ``clk``: the weight, bias and shift gates of each layer (nine for the readers' layer 1, three each for
 the fusion and output layers), the readers' three delay gates, the offset gates and the armed-set gate
 of the register file, four gates of the zone controller (kept, load zone, swap zone, shadow) and the

@@ -29,7 +29,11 @@ release 1.3; its grade's final netlist is run 15's. Run 17d is ECO 2's stage on 
 of releases 1.0 and 1.1 made at ``4c581b5``, with ECO 2's scripts of ``b644271``; its slacks are the
 sign-off command's, whose crossings check failed on the entry that ``035b0bb`` added. Run 17 is one ``make signoff`` of ECO 2 and the speed
 grade from a clean checkout with an empty build folder, release 1.4; its rows give ECO 2's database
-and the grade's, with the sign-off command's slacks.
+and the grade's, with the sign-off command's slacks. Run 18d took run 17's placed grade database
+through the tree stage and global routing with the memory clock fix of ``61658c3``, in a scratch
+folder; its slacks are the flow's own at SS. Run 18 is one ``make signoff`` of ECO 2 and the speed
+grade from a clean checkout with an empty build folder, release 1.5; its row gives the grade's
+database with the sign-off command's slacks, and ECO 2's database is run 17's.
 
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC    Area (um2)  Cells   Vt (RVT / LVT / SLVT)  Record
@@ -61,6 +65,8 @@ Run  Stage reached               Commit   WNS     TNS      Hold   Overflow  DRC 
 17d  ECO 2, development          b644271  +0.4    0        +13.2  0         0      6,939       54,285  95.3% / 3.2% / 1.6%    ``17_release_1_4.rst``
 17   ECO 2, SIGNOFF PASS         035b0bb  +0.4    0        +13.2  0         0      6,939       54,285  95.3% / 3.2% / 1.6%    ``17_release_1_4.rst``
 17   grade, sign-off FAIL        035b0bb  -4.2    -4.2     +6.4   0         0      7,504       60,772  61.9% / 18.1% / 20.0%  ``17_release_1_4.rst``
+18d  grade, global route         61658c3  -7.3    -9.3     +19.8  0         --     7,445       60,072  --                     ``18_release_1_5.rst``
+18   grade, SIGNOFF PASS         d4cd105  +1.5    0        +13.9  0         0      7,445       60,072  63.6% / 17.1% / 19.3%  ``18_release_1_5.rst``
 ===  ==========================  =======  ======  =======  =====  ========  =====  ==========  ======  =====================  =============================
 
 Area is the standard-cell area without macros. Run 01's area is Yosys's, with macros, at F = 4.

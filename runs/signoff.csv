@@ -26,19 +26,19 @@ girasol_det_1250,bench_llrs_per_cycle,2
 girasol_det_1250,bench_offsets_latency_cycles,13
 girasol_det_1250,bench_stream_end_ns,17546.6
 girasol_det_1250,bench_stream_start_ns,12155.4
-girasol_det_1250,cell_area_um2,7503.55
+girasol_det_1250,cell_area_um2,7444.5
 girasol_det_1250,core_area_um2,22861.4
 girasol_det_1250,die_area_um2,24270.5
 girasol_det_1250,excepted_endpoints,9055
 girasol_det_1250,exceptions,15
-girasol_det_1250,hold_slack_ns,0.006416
+girasol_det_1250,hold_slack_ns,0.013861
 girasol_det_1250,max_delays_ns,15.8
 girasol_det_1250,period_ns,0.8
-girasol_det_1250,power_mw,49.9695
-girasol_det_1250,setup_slack_ns,-0.004224
+girasol_det_1250,power_mw,49.9243
+girasol_det_1250,setup_slack_ns,0.001493
 girasol_det_1250,synth_cells,52361
 girasol_det_1250,timed_endpoints,23422
-girasol_det_1250,wire_length_um,384091
+girasol_det_1250,wire_length_um,381092
 girasol_det_eco1,bench_apb_cycles_max,4
 girasol_det_eco1,bench_gaps_llrs_per_cycle,1.419
 girasol_det_eco1,bench_latency_cycles,13

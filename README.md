@@ -26,11 +26,15 @@ check of ECO 2; `signoff run signoff/girasol_det_eco2.toml --release` on that bu
 constraints, which time the reset pins through the test bypass and the hold of `scan_en` into the
 `pclk` flip-flops.
 
-The speed grade with ECO 2's patch is **open**. Run 17 built it in the same `make signoff`, and the
-sign-off command failed one item: setup at SS, -4.2 ps on one endpoint, the write data of the zone
-memory `u_zone_ctrl.g_ram[1]`. The tree stage had hung that memory's clock on the root net of `clk`,
-205 ps ahead of the register mean, where the other five memories sit within 21 ps of it. The miss
-stands in `signoff/pending` with its figure and cause. The grade's signed-off release is still 1.3.
+Release 1.5 is **signed off**: the speed grade `girasol_det_1250` at 800 ps with ECO 2's function.
+Run 18 at `d4cd105`, again one `make signoff RECORD=1` from a fresh clone with an empty build folder
+and the lock beside it, gave **SIGNOFF PASS** on the grade (29 passed) and on ECO 2 (30 passed), rebuilt
+releases 1.0 and 1.1 to their digests, rebuilt ECO 2's final netlist to run 17's file, and passed every
+own check (`signoff: 34 passed, 0 failed`); `signoff run signoff/girasol_det_1250.toml --release` then
+gave **SIGNOFF PASS** with 30 checks passed, and the same on ECO 2 with 31. In run 17 the grade had
+missed setup at SS by 4.2 ps, because the tree stage hung the zone memory `u_zone_ctrl.g_ram[1]` on the
+root net of `clk`, 205 ps before the register mean; the grade's tree stage now hangs memories only
+beside leaves that drive no clock buffer (`61658c3`). Nothing stands in `signoff/pending`.
 
 The earlier releases stay buildable at their commits. Each carries the `STATUS` fault: in the `clk`
 cycle after a `sector_start`, a read shows ARMED, SWAPPED and bits 21:16 one edge behind SWAP_BUSY and
@@ -43,10 +47,11 @@ both reset pins inactive and left the hold of `scan_en` into the `pclk` flip-flo
 | 1.0 | `girasol_det`, 889 ps | `7c00e17` | 11 | superseded by 1.1; `STATUS` fault |
 | 1.1 | `girasol_det_eco1`, 889 ps | `cb7f205` | 12 | superseded by 1.4; `STATUS` fault |
 | 1.2 | `girasol_det_1250`, 800 ps | `59f8dd6` | 14 | superseded by 1.3; register latency spread 55.6 ps against 40 ps |
-| 1.3 | `girasol_det_1250`, 800 ps | `28e1512` | 16 | the grade's signed-off release; `STATUS` fault |
-| 1.4 | `girasol_det_eco2`, 889 ps | `035b0bb` | 17 | signed off |
+| 1.3 | `girasol_det_1250`, 800 ps | `28e1512` | 16 | superseded by 1.5; `STATUS` fault |
+| 1.4 | `girasol_det_eco2`, 889 ps | `035b0bb` | 17 | signed off; repeated at `d4cd105` in run 18 on the same final netlist |
+| 1.5 | `girasol_det_1250`, 800 ps | `d4cd105` | 18 | signed off |
 
-Releases 1.0 and 1.1 are rebuilt to their released final netlists (digests matched in run 17) in every
+Releases 1.0 and 1.1 are rebuilt to their released final netlists (digests matched in runs 17 and 18) in every
 `make signoff`, since ECO 2 starts from release 1.1's database and the grade's outline and pins are
 judged against it. Their own verdicts and views are no longer run; run 16 at `28e1512` was the last to
 run them.
@@ -59,7 +64,9 @@ patched copy of the frozen RTL and testbench, and a scripted stage on release 1.
 (`eco/eco2.tcl`): the new fields are built from the registers that exist, the read pins move to them,
 five inverters left without a load are removed, the touched nets are routed with every other wire held,
 and the release's footprint-neutral ECO step then swaps flavours on the paths that the new wires slowed.
-The targets are the block's (specification, section 12), and the figures below are run 17's.
+The targets are the block's (specification, section 12), and the figures below are run 17's. Run 18
+rebuilt the same final netlist (MD5 `666ff200dea31d05238540b19c1bd06a`) and the same timing models, and
+the sign-off command gave the same slacks.
 
 | Target | Specification | Measured, run 17 | State |
 |---|---|---|---|
@@ -88,36 +95,40 @@ The speed grade is the block's function at a `clk` period of 800 ps (2.5 Gb/s), 
 outline, ports, pins and pin order (specification, section 11). It is built from the shared scripts with
 the settings of `flow/levels/girasol_det_1250.tcl`: release 1.1's outline, scan chains out and back from
 the west edge, clock gates at the centre of their registers, LVT clock buffers with delay buffers ahead
-of early gates, memory clock buffers raised toward the register mean, registers moved off nets above
-the tree's leaves, a Vt budget of at most 20% SLVT and at least 40% RVT at every stage, and, in the
-routed ECO stage, clock cells swapped between Vt flavours to narrow the register latency spread. Its
+of early gates, memory clock buffers hung only beside leaves that drive no clock buffer and raised
+toward the register mean, registers moved off nets above the tree's leaves, a Vt budget of at most
+20% SLVT and at least 40% RVT at every stage, and, in the routed ECO stage, clock cells swapped between Vt flavours to narrow the register latency spread. Its
 source is now ECO 1's and ECO 2's patched copy, with no patch of its own.
 
 ![Speed grade layout](runs/layout_g1250.png)
 
-The picture is release 1.3's final database, run 16 at `28e1512`, drawn by `scripts/layout_png.py`.
+The picture is release 1.5's final database, run 18 at `d4cd105`, drawn by `scripts/layout_png.py`.
 
-Release 1.3 (run 16) met every target of the grade with release 1.1's function. Run 17 built the
-grade with ECO 2's function and met every target but setup at SS. The tree stage hangs each memory's
-clock on the nearest net of the register tree, and for `u_zone_ctrl.g_ram[1]` that was the root net
-of `clk`, 51.4 um from its pin, so the memory is clocked 205 ps ahead of the register mean. Its write
-data path from the APB side then misses by 4.2 ps, with every cell on it already SLVT. Hanging the
-memories on leaf nets alone, and a new run of the grade, is the fix; it has not been run.
+Release 1.5 (run 18) meets every target of the grade with ECO 2's function. Run 17 had built the same
+placed database and missed setup at SS by 4.2 ps on the write data of `u_zone_ctrl.g_ram[1]`: the tree
+stage hangs each memory's clock buffer from the net above the nearest leaf, and the builder had left a
+register on a level-1 net, so that net counted as a leaf and the memory was driven from the root net,
+205 ps before the register mean. With `memory_pure_leaf` in the grade's settings the memory hangs
+beside a leaf that drives no clock buffer, and all six memory clock pins sit -21.3 to -0.2 ps from the
+register mean at SS in the hand-off views. Run 18's record (`runs/18_release_1_5.rst`) compares the
+stages with run 17's.
 
-| Target | Specification | Run 17, `035b0bb` (ECO 2's function, open) | Run 16, `28e1512` (release 1.3) | State in run 17 |
+| Target | Specification | Run 18, `d4cd105` (release 1.5) | Run 16, `28e1512` (release 1.3) | State |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV | 800 ps, slack >= 0 | -4.2 ps on one endpoint (+135.8 ps at TT, +199.2 ps at FF) | +6.5 ps (+154.8 ps at TT, +198.7 ps at FF) | missed, pending |
-| Hold, every corner, both modes | slack >= 0 | +6.4 ps at SS, +17.6 ps at FF, +20.3 ps at TT | +22.7 ps at SS, +12.0 ps at FF, +14.4 ps at TT | met |
-| Shift at 100 MHz, setup | slack >= 0 | +410.9 ps at SS | +410.2 ps at SS | met |
+| Bit-exact, `STATUS` and `COMMIT` at one edge | every LLR; every field at one edge | the bench's 12 runs, `status_edge` among them, on the patched RTL and on the synthesized and final netlists | `STATUS` fault | met |
+| Setup at SS, 5% OCV | 800 ps, slack >= 0 | +1.5 ps (+147.0 ps at TT, +202.8 ps at FF) | +6.5 ps (+154.8 ps at TT, +198.7 ps at FF) | met |
+| Hold, every corner, both modes | slack >= 0 | +22.0 ps at SS, +13.9 ps at FF, +14.7 ps at TT | +22.7 ps at SS, +12.0 ps at FF, +14.4 ps at TT | met |
+| Shift at 100 MHz, reset pins and scan enable timed | slack >= 0 | setup +412.3 ps at SS; hold as above | +410.2 ps at SS (resets held, `scan_en` hold to `pclk` not timed) | met |
 | Outline, ports, pins, pin order | release 1.1's | frozen table and width and height goals passed | passed | met |
-| Register latency spread at SS (own check) | 40 ps | 39.6 ps in the hand-off views, 33.6 ps after the ECO stage | 37.6 ps, 33.5 ps | met |
-| Memory clock pins against the register mean, SS | reported (specification, section 11.3) | -20.8 to -11.0 ps, and -204.7 ps for `u_zone_ctrl.g_ram[1]` | -21.4 to -1.5 ps | the cause of the miss |
-| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 8.3 ps, 20.9 ps | 13.3 ps, 21.8 ps | met |
+| Register latency spread at SS (own check) | 40 ps | 31.9 ps in the hand-off views, 30.8 ps after the ECO stage | 37.6 ps, 33.5 ps | met |
+| Memory clock pins against the register mean, SS | reported (specification, section 11.3) | -21.3 to -0.2 ps | -21.4 to -1.5 ps | recorded |
+| Port-register offset, clock-pin slew at TT | 40 ps, 60 ps | 7.0 ps, 22.7 ps | 13.3 ps, 21.8 ps | met |
 | Every `clk` chain ends in the west | first and last flop west of the core centre | all seven (own check) | all seven | met |
-| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 20.0%, 61.9% (own count) | 20.0%, 63.4% | met |
-| Static IR drop | 3% per rail | 2.88% | 1.73% | met |
-| Power at SS (memories by estimate and Liberty) | recorded | 50.0 mW, of which 36.0 mW in the memories (E) | 50.0 mW, 36.0 mW (E) | recorded |
-| Detailed route | one route at a time | 59.2 minutes, 20.5 GB; machine peak 35.1 GB of 47 GB (sampled) | 69.1 minutes, 19.9 GB; 42.7 GB | recorded |
+| Vt at sign-off | SLVT <= 25%, RVT >= 35% | 19.3%, 63.6% (own count) | 20.0%, 63.4% | met |
+| Static IR drop | 3% per rail | 2.08% | 1.73% | met |
+| DRC, LVS, routing | no marker | 0, passed, 0 | 0, passed, 0 | met |
+| Power at SS (memories by estimate and Liberty) | recorded | 49.9 mW, of which 36.0 mW in the memories (E) | 50.0 mW, 36.0 mW (E) | recorded |
+| Detailed route | one route at a time | 33.0 minutes, 20.5 GB; machine peak 45.6 GB of 47 GB (sampled) with two release checks beside the own checks | 69.1 minutes, 19.9 GB; 42.7 GB | recorded |
 
 ## Tools
 
