@@ -56,6 +56,12 @@ Releases 1.0 and 1.1 are rebuilt to their released final netlists (digests match
 judged against it. Their own verdicts and views are no longer run; run 16 at `28e1512` was the last to
 run them.
 
+Known gaps, written down and not closed: the bench's `status_edge` run does not exercise the 2-edge
+rule between a commit and the `sector_start` that applies it (verification plan, section 7); the
+grade's register latency spread at FF (51.1 ps in run 18's views) and its register clock skew in the
+sign-off command's clocks figure (51.0 ps) are recorded but not bound, since the specification bounds
+the spread at SS alone.
+
 ## ECO 2, girasol_det_eco2
 
 ECO 2 makes the register file show `armed & ~apply`, `swapped | launch` and
@@ -157,7 +163,9 @@ the chains' west ends failed on the release's placed database, and the Vt budget
 database a third SLVT) and `signoff run --early` on its placed database. Both flows run beside all of
 these from the start. It ends with a line `ci: N passed, M failed`. On a clean clone of
 `035b0bb` with an empty HOME it took 25.4 minutes (18 passed, 0 failed), beside run 17's last hour,
-and on a clean clone of `6b0cc29`, with nothing else running, 21.4 minutes (18 passed, 0 failed).
+and on a clean clone of `6b0cc29`, with nothing else running, 21.4 minutes (18 passed, 0 failed). On a
+clean clone of `7d1b4c3` with an empty HOME and an idle machine it took 17.6 minutes (18 passed, 0
+failed).
 
 ## Layout of the repository
 
